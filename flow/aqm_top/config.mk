@@ -23,7 +23,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run control
-export NUM_CORES = 4
+export NUM_CORES = 6
 export OR_SEED = 42
 
 # Synthesis
@@ -72,9 +72,10 @@ export SCAN_OUT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
-# Pack the two descriptor stages of groups 0 and 1 into the 40 um west channel,
-# since at a lower density they spill along it into the spine
-export PLACE_DENSITY = 0.70
+# The descriptor ports of groups 0 and 1 hold their two register stages in the 40 um west channel
+# (pins.tcl), so a lower density spreads the stages along the channel, not into the spine. At 0.70
+# the stages packed below their slice pins and global routing overflowed (Top route 2).
+export PLACE_DENSITY = 0.62
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
