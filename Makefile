@@ -50,6 +50,9 @@ top-early-synth:
 top-early: top-early-synth
 	$(SIGNOFF) run signoff/aqm_top.toml --early $(TOP_EARLY_NETLIST) --out build/signoff/early_top
 
+# Prerequisite of the content digests that decide whether a stage is redone
+FORCE:
+
 -include flow/aqm_slice/stages.mk
 -include flow/aqm_top/stages.mk
 -include flow/checks.mk

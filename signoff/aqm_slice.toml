@@ -6,7 +6,8 @@ design = "designs/aqm_slice.json"
 # allow every tool three times its default time on the 1.6 mm2 core
 patience = 3
 
-# the routed slice after its two timing ECO rounds; the ECO rounds time the databases before them
+# the routed slice after its timing ECO: round 2 is a copy of round 1 when round 1 meets sign-off timing;
+# each round times the database before it
 [vars]
 database = "eco2"
 

@@ -66,12 +66,21 @@ $(SLICE_RESULTS)/6_final.odb:
 	$(MAKE) slice-final
 
 # Timing ECO on the routed slice with the sign-off parasitics of the run
-# before it: round 1 starts from the routed database, round 2 from round 1
+# before it: round 1 starts from the routed database, round 2 from round 1.
+# Each round sizes up the slow stages of the paths within 0.3 ns of setup on the
+# extraction and repairs hold. Repair with new buffers lost slack in both rounds
+# of Slice route 4, because the resizer times the nets that it adds without wires.
+# The rounds are redone when their scripts or settings change in content.
+SLICE_ECO_INPUTS := flow/common/eco_timing.tcl flow/aqm_slice/stages.mk flow/aqm_slice/aqm_slice_flow.sdc \
+	constraints/aqm_slice.sdc
+$(SLICE_STAMPS)/eco.digest: FORCE
+	@scripts/stage_stamp.sh check $@ $(SLICE_ECO_INPUTS) || scripts/stage_stamp.sh write $@ $(SLICE_ECO_INPUTS)
+
 define slice_eco_round
 	mkdir -p $(1) $(SLICE_WORK)/reports/ihp-sg13g2/aqm_slice/$(notdir $(1))
 	rm -f $(1)/6_1_fill.odb
 	ECO_DB=$(2) ECO_SDC=flow/aqm_slice/aqm_slice_flow.sdc SLICE_FUNC_SDC=constraints/aqm_slice.sdc \
-	  ECO_SPEF_DIR=$(3) ECO_OUT=$(1)/6_1_fill.odb ECO_REPORTS=$(SLICE_WORK)/reports/ihp-sg13g2/aqm_slice/$(notdir $(1)) \
+	  ECO_MODE=size ECO_SETUP_MARGIN=0.3 ECO_SPEF_DIR=$(3) ECO_OUT=$(1)/6_1_fill.odb ECO_REPORTS=$(SLICE_WORK)/reports/ihp-sg13g2/aqm_slice/$(notdir $(1)) \
 	  FASTROUTE_TCL=flow/common/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  openroad -no_init -threads $(SLICE_THREADS) -exit flow/common/eco_timing.tcl
 	test -s $(1)/6_1_fill.odb
@@ -91,7 +100,7 @@ define slice_eco_timing
 	test -s build/signoff/aqm_slice_eco_$(1)/parasitics/fast_1p32V_m40C.spef
 endef
 
-$(SLICE_ECO_FIRST)/6_final.odb: $(SLICE_RESULTS)/6_final.odb
+$(SLICE_ECO_FIRST)/6_final.odb: $(SLICE_RESULTS)/6_final.odb $(SLICE_STAMPS)/eco.digest
 	$(call slice_eco_timing,base)
 	$(call slice_eco_round,$(SLICE_ECO_FIRST),$(SLICE_RESULTS)/6_final.odb,build/signoff/aqm_slice_eco_base/parasitics)
 

@@ -60,17 +60,124 @@ foreach pin_name [dict keys $slow_pins] {
   }
 }
 
+# The next larger drive of a cell, or "" where the library has none
+proc larger_cell { ref steps } {
+  if {![regexp {^(.*_)(\d+)$} $ref -> stem drive]} {
+    return ""
+  }
+  set drives {}
+  foreach cell [get_lib_cells -quiet */${stem}*] {
+    if {[regexp "^${stem}(\\d+)\$" [get_name $cell] -> size] && $size > $drive} {
+      lappend drives $size
+    }
+  }
+  set drives [lsort -integer -unique $drives]
+  if {![llength $drives]} {
+    return ""
+  }
+  return $stem[lindex $drives [expr {min($steps, [llength $drives]) - 1}]]
+}
+
+# Size up each slow stage of every setup path within the margin, on the extracted parasitics
+# A stage is slow when its cell takes more than ECO_STAGE_NS from input to output. Buffers and inverters
+# over twice that go up two sizes. Each cell is sized once in a pass, and sizing keeps every wire and
+# place but the cell's own, so the extraction that chose the cell still holds for its nets.
+proc size_slow_stages { margin stage_ns limit } {
+  set sized [dict create]
+  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  foreach path_end $path_ends {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set inst [get_cells -quiet -of_objects $pin]
+      if {$previous ne "" && $inst ne "" && [get_property $pin direction] eq "output"} {
+        set name [get_full_name $inst]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $stage_ns && ![dict exists $sized $name] && [dict size $sized] < $limit} {
+          set ref [get_property $inst ref_name]
+          set steps [expr {[regexp {^sg13g2_(buf|inv)_} $ref] && $delay > 2 * $stage_ns ? 2 : 1}]
+          set bigger [larger_cell $ref $steps]
+          if {$bigger ne ""} {
+            puts [format "Size %s %s to %s, stage %.3f ns, path slack %.3f ns" $name $ref $bigger $delay \
+              [get_property $path_end slack]]
+            replace_cell $name $bigger
+            dict set sized $name $bigger
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+  puts "Paths within the setup margin: [llength $path_ends], cells sized: [dict size $sized]"
+  return [dict size $sized]
+}
+
+# ECO_MODE size: size slow stages on the extracted parasitics, then repair hold.
+# ECO_MODE repair (default): repair design and timing with the resizer.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+if {$mode eq "size"} {
+  set stage_ns [expr {[info exists ::env(ECO_STAGE_NS)] ? $::env(ECO_STAGE_NS) : 0.3}]
+  # A larger cell loads its driver more, so time again and size what became slow, in up to four passes
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![size_slow_stages $setup_margin $stage_ns 200]} {
+      break
+    }
+    puts "After sizing pass $pass, with the extraction of the sized nets as before"
+    report_worst_slack -max
+  }
+} elseif {$mode ne "repair"} {
+  error "ECO_MODE must be size or repair, not $mode"
+}
+
 # Repair on the extracted parasitics, with the platform's wire RC for new nets
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design
-# Repair to a margin, because the resizer times the nets that it changes without their wires
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {$mode eq "repair"} {
+  repair_design
+  # Repair to a margin, because the resizer times the nets that it changes without their wires
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin 0.05
+
+# Legalize with every unchanged cell locked but those within 20 um of a new or resized
+# cell, so that only those cells and their near neighbours move.
+set bucket [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set grid [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict lappend grid "[expr {$x / $bucket}],[expr {$y / $bucket}]" $inst
+  } else {
+    lappend changed [list [expr {$x / $bucket}] [expr {$y / $bucket}]]
+  }
+}
+foreach cell $changed {
+  lassign $cell bx by
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      dict unset grid "[expr {$bx + $dx}],[expr {$by + $dy}]"
+    }
+  }
+}
+set locked [concat {*}[dict values $grid]]
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+puts "Legalizing [llength $changed] new or resized cells, with [llength $locked] cells locked"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Remove the wires of every net on a new, resized or moved cell
@@ -99,8 +206,75 @@ global_route -end_incremental
 # Route the changed nets, then repair antennas as the flow does
 set route_args [list -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+# A diode that repair_antennas places where its global route runs can end up on the
+# far side of the violating wire. A hold buffer at a slice port, whose gate is smaller
+# than the port buffer's, failed so in every round of the slice's first sized ECO
+# (desc_data[108], Metal2 ratio 231 against 200). From the third round, each gate that
+# still fails gets a diode of its own beside it, which the router joins on Metal1 or
+# Metal2 next to the gate.
+proc violating_gates { report } {
+  check_antennas -report_file $report
+  set gates {}
+  set net ""
+  set pin ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+      continue
+    }
+    if {[string match "*(VIOLATED)*" $line] && $net ne "" && $pin ne "" && [lsearch -exact $gates [list $net $pin]] < 0} {
+      lappend gates [list $net $pin]
+    }
+  }
+  close $file
+  return $gates
+}
+
+proc add_gate_diodes { gates } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  global_route -start_incremental
+  set diodes {}
+  foreach gate $gates {
+    lassign $gate net_name pin_name
+    set net [$block findNet $net_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$net eq "NULL" || $inst eq "NULL"} {
+      error "antenna report names $net_name at $pin_name, which the database does not hold"
+    }
+    set diode [odb::dbInst_create $block $master "eco_diode_[llength $diodes]_[$inst getId]"]
+    lassign [$inst getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend diodes $diode
+    puts "Diode beside $pin_name on $net_name"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+}
+
 for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
-  repair_antennas
+  if {$round < 2} {
+    repair_antennas
+  } else {
+    add_gate_diodes [violating_gates $::env(ECO_REPORTS)/eco_antennas_round$round.log]
+  }
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log
