@@ -23,7 +23,7 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # Run control
-export NUM_CORES = 6
+export NUM_CORES = 8
 export OR_SEED = 42
 
 # Synthesis
@@ -81,7 +81,7 @@ export PLACE_DENSITY = 0.62
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_FLOW_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export POST_CTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -90,7 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antenna_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# Every antenna round routes the whole block again (15 to 20 min in Top route 2), and a
+# diode that repair_antennas places away from the gate fails round after round. Two
+# rounds here; top-eco gives each gate that still fails a diode of its own.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Finish
 # Decap cells break M1.b in the kit's deck, so only plain fill is placed

@@ -51,3 +51,6 @@ foreach {name side row orient} $layout {
 set spine [expr { $north_y - $south_y - $slice_height }]
 set column [expr { $east_x - $west_x - $slice_width }]
 puts "Spine [format %.2f $spine] um, centre column [format %.2f $column] um"
+
+# Keep the spine and column logic off the slice edges that face them
+source $::env(TOP_FLOW_DIR)/slice_keepout.tcl

@@ -12,11 +12,11 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RTL_FILES := $(shell sed -n '/^export VERILOG_FILES ?= /,/aqm_top.sv$$/p' flow/aqm_top/config.mk | tr -d '\\' | sed 's/export VERILOG_FILES ?= //')
 TOP_SYNTH_INPUTS := $(TOP_RTL_FILES) flow/aqm_top/config.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc \
 	$(addprefix $(TOP_SLICE_VIEWS)/,aqm_slice.lef aqm_slice_slow.lib aqm_slice_fast.lib)
-TOP_FLOORPLAN_INPUTS := $(addprefix flow/aqm_top/,config.mk floorplan_targets.tcl outline.tcl place_slices.tcl pdn.tcl switched_supply.tcl fastroute.tcl) \
+TOP_FLOORPLAN_INPUTS := $(addprefix flow/aqm_top/,config.mk floorplan_targets.tcl outline.tcl place_slices.tcl slice_keepout.tcl pdn.tcl switched_supply.tcl fastroute.tcl) \
 	flow/common/scan_replace.tcl flow/common/make_tracks.tcl
 TOP_PLACE_INPUTS := $(addprefix flow/aqm_top/,config.mk pins.tcl post_global_place.tcl isolation_nets.tcl) \
 	flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
-TOP_CTS_INPUTS := flow/aqm_top/config.mk flow/common/post_cts.tcl flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
+TOP_CTS_INPUTS := flow/aqm_top/config.mk flow/aqm_top/post_cts.tcl flow/common/post_cts.tcl flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
 TOP_ROUTE_INPUTS := flow/aqm_top/config.mk flow/aqm_top/antenna_diodes.tcl
 TOP_FINISH_INPUTS := flow/aqm_top/config.mk $(SLICE_ECO)/6_final.gds
 
@@ -82,7 +82,12 @@ TOP_THREADS ?= 8
 
 top-eco: $(TOP_ECO)/6_final.odb
 
-$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb
+# The ECO is redone when its script or settings change in content
+TOP_ECO_INPUTS := flow/common/eco_timing.tcl flow/aqm_top/stages.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
+$(TOP_STAMPS)/eco.digest: FORCE
+	@scripts/stage_stamp.sh check $@ $(TOP_ECO_INPUTS) || scripts/stage_stamp.sh write $@ $(TOP_ECO_INPUTS)
+
+$(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.digest
 	-$(SIGNOFF) run signoff/aqm_top.toml --only timing -D top_results=$(TOP_RESULTS) -D slice_views=$(TOP_SLICE_VIEWS) \
 	  -j 8 --out $(TOP_ECO_SIGNOFF)
 	test -s $(TOP_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
