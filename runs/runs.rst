@@ -25,6 +25,8 @@ slice route 4      routed, ECO  -0.582 (b)  -9.09     +0.068 (b)  0           0 
 top placement 6    placed       +0.413      0         see record  not run     -      255,399
 top route 1, 9a    routed, ECO  pass (h)    0         pass (h)    0           (i)    see record
 top route 1, 13    global rt.   not read    n/a       not read    9,665       -      see record
+slice route 5      routed, ECO  +0.279 (b)  0         +0.068 (b)  0           0 (g)  344,845
+top route 2        routed       not read    n/a       not read    0           0 (j)  see record
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -50,6 +52,9 @@ sign-off of round 2 had not finished its DRC when the record was written.
 
 (i) Router violations 0; the GDS merged a slice of another outline, so DRC
 was not run on it.
+
+(j) Router violations after four passes of detailed routing, on the slice
+views of *Slice route 4*; not finished to GDS.
 
 Runs 1 to 7 of the slice used a stale netlist from the first RTL at
 ``PROB_W`` = 16 (see *Slice placement 8*), so only run 8 stands for the
