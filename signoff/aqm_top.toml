@@ -46,6 +46,27 @@ name = "shift"
 sdc = ["constraints/aqm_top_shift.sdc"]
 
 # scan
+# clock-domain crossings between pclk and clk, all inside the APB slave (specification, Clocking and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_toggle", "u_apb.ack_toggle", "u_apb.core_up"]
+reason = "the request and acknowledge toggles of the APB handshake and the core half's link-up level, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "both resets are asserted at any time and released through a reset synchronizer in each domain that they reach; the handshake's link reset is their AND"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_addr", "u_apb.req_wdata"]
+reason = "the APB half holds the request from its toggle until the acknowledge; the core half loads it on a change of its synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.resp_error", "u_apb.resp_rdata"]
+reason = "the core half holds the response from its acknowledge toggle until the next request; the APB half loads it on a change of its synchronized acknowledge toggle"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

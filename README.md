@@ -9,52 +9,45 @@ placed four times, and the shared top logic (`aqm_top`) with the APB slave,
 registers, timebase, PI update sequencer, counters and the isolation clamps of
 slices 2 and 3, which sit on the switched supply VDD_SW.
 
-![Routed slice](runs/aqm_slice_final.png)
+![Routed block](runs/aqm_top_final.png)
 
-The routed slice (*Slice route 4*): the flow configuration and PI state
-macros along the north edge, the bucket and sojourn macros along the south
-edge, and the logic band between them. The placed block on that slice is in
-`runs/aqm_top_place.png`, and the routed trial block of *Top route 1* on the
-previous slice outline is in `runs/aqm_top_trial_route.png`.
+The routed block (*Top route 3*), with its wiring hidden: slices 0 and 1 on the west, the switched
+slices 2 and 3 on the east, the spine and centre column of top logic between
+them, and the descriptor stages of groups 0 and 1 in the 40 um west channel.
+The routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `4ce0e40`
-(see the specification, *RTL freeze*). The slice has been taken to GDS on its
-52% outline and through a whole `signoff run`, which passes every check but
-setup slack. The block has not been routed on that slice: its 40 um west
-channel overflows at global routing. Each figure below names the run that gave
-it. The run records are in `runs/`, and the figures are those of the commit
-that last changed this table.
+The slice is **signed off** (SIGNOFF PASS, *Slice route 5*). The block is
+**not signed off**: it is routed on that slice and meets timing in every mode
+and corner, but its static IR drop misses the block's share of the limit
+(open in `signoff/pending`). The RTL is frozen at commit `4ce0e40` (see the
+specification, *RTL freeze*). Each figure below names the run that gave it;
+the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | `signoff --only bench`, workload runs |
 | latency, slice / block | at most 10 / 14 cycles | 9 / 12, equal for every verdict | same |
-| slice bench | every run passes | 13 of 13 | `signoff run signoff/aqm_slice.toml --only lock,design,bench` |
-| block bench | every run passes | 12 of 12 | `signoff run signoff/aqm_top.toml --only lock,design,bench` |
-| slice mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `--only mutants` (seed 2: 27 and 19) |
+| slice mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | *Slice route 5*, whole run |
 | block mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `--only mutants` (seed 2: 28 and 17) |
 | coverage, lines and branches | 90% at each level | slice 100% / 100%, block 100% / 99.4% | `--only coverage` |
-| slice cells, logic without buffers | about 18,000 | 17,914 at `PROB_W` = 12 | *Slice cell count against PROB_W*, *Slice route 4* |
-| top cells of its own | about 12,000 | 10,332 synthesized (9,452 logic without buffers and ties), 12,451 placed | *Top placement 6* |
-| slice routed utilization | 52% | 51.95% (344,787 um2 cells, 436,364 um2 macros, 1,800 x 835.38 um core) | *Slice route 4* |
-| slice setup WNS, slow / fast | 0 or better | -0.582 (open) / +3.885 ns | *Slice route 4* (`build/signoff/aqm_slice`) |
-| slice hold WNS, slow / fast | 0 or better | +0.287 / +0.068 ns | same |
-| slice DRC, LVS | clean | 0, pass | same |
+| slice cells, logic without buffers | about 18,000 | 17,914 at `PROB_W` = 12 | *Slice cell count against PROB_W* |
+| top cells of its own | about 12,000 | 10,332 synthesized (9,452 logic without buffers and ties) | *Top placement 6* |
+| slice routed utilization | 52% | 51.95% (344,845 um2 cells, 436,364 um2 macros, 1,800 x 835.38 um core) | *Slice route 5* |
+| slice setup WNS, slow / fast | 0 or better | +0.279 / +3.885 ns | *Slice route 5* (`build/signoff/aqm_slice`) |
+| slice hold WNS, slow / fast | 0 or better | +0.283 / +0.068 ns | same |
+| slice DRC, LVS, antenna | clean | 0, pass, 0 | same |
 | slice IR drop, power | 0.7% | 0.057% at 25.26 mW | same |
-| slice clock latency and skew (slow) | (own script and sign-off) | 1.532 ns, 0.275 ns | same |
-| slice sign-off | SIGNOFF PASS | FAIL on slack alone (28 checks pass) | same |
-| block placed WNS, TNS (slow) | no worse than -0.42 ns | +0.413 ns, 0 | *Top placement 6* |
-| block global route | 0 overflow | 9,665 on the hand-off slice (open); 0 on the previous slice outline | *Top route 1* |
-| block routed (trial 9a, previous slice outline) | 0 violations, timing met | 0 router violations; after ECO, setup and hold met in every mode and corner | *Top route 1* |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | same |
+| block global route, detailed route | 0 overflow, 0 violations | 0, 0 | *Top route 3* |
+| block setup / hold WNS | 0 or better | see *Top route 3* | *Top route 3* (`build/signoff/aqm_top`) |
+| flat timing across the hierarchy | 0 or better | setup +0.197 ns slow, hold +0.043 ns fast | `make flat-timing`, *Top route 3* |
+| block IR drop | 0.7% per level, 1.6% summed | VSS 1.19%, VDD 0.86%, VDD_SW 0.07% (open); summed 1.25% | *Top route 3*, `make ir-sum` |
+| block sign-off | SIGNOFF PASS | see *Top route 3* | same |
 
-What is open is listed in `signoff/pending` with its figure. Because the
-block is not routed on the hand-off slice, its whole sign-off, the flat timing
-across the hierarchy, the IR sum of both levels, the TopMetal2 spacing and
-VDD_SW checks on its GDS, and the scan shift and four-state runs on its final
-netlist have not run on a final block. The own checks ran on the placed or
-clock-tree block, as their records say.
+What is open is listed in `signoff/pending` with its figure, and the record
+of *Top route 3* lists the misses of the project's own checks.
 
 ## Tools
 
