@@ -55,6 +55,7 @@ FORCE:
 
 -include flow/aqm_slice/stages.mk
 -include flow/aqm_top/stages.mk
+-include flow/aqm_top/handoff.mk
 -include flow/checks.mk
 -include flow/layout_checks.mk
 -include flow/signoff_checks.mk

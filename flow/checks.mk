@@ -2,7 +2,7 @@
 
 CHECKS_WORK := build/checks
 
-# Top netlist of the netlist runs: final (the hand-off, the ECO database), or cts or place before routing
+# Top netlist of the netlist runs: final (the hand-off database), or cts or place before routing
 TOP_STAGE ?= final
 
 # four-state simulation of the RTL with slices 2 and 3 unknown

@@ -1,6 +1,6 @@
 # Own checks beside sign-off: flat timing, clock insertion, IR sum
 
-# Top database to judge: final (the hand-off, the ECO database), or cts or place before routing
+# Top database to judge: final (the hand-off database), or cts or place before routing
 TOP_STAGE ?= final
 
 # Sign-off runs whose IR logs are added

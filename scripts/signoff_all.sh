@@ -29,7 +29,7 @@ step slice-build make --no-print-directory slice-views slice-figures
 step slice-signoff signoff run signoff/aqm_slice.toml -j "$jobs" --out build/signoff/aqm_slice
 
 # Build the block on the slice views, then sign it off
-step top-build make --no-print-directory top-final top-final-image top-eco
+step top-build make --no-print-directory top-final top-final-image top-eco top-handoff
 step top-signoff signoff run signoff/aqm_top.toml -j "$jobs" --out build/signoff/aqm_top
 
 # Own checks of both levels, each with its bad input

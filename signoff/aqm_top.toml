@@ -4,9 +4,9 @@ include = "signoff/aqm_top.limits.toml"
 design = "designs/aqm_top.json"
 patience = 3
 
-# the block after its ECO, and the slice views and GDS that it was built on
+# the block after its ECO with its supply taps on the grid, and the slice views and GDS that it was built on
 [vars]
-top_results = "build/aqm_top/results/ihp-sg13g2/aqm_top/eco"
+top_results = "build/aqm_top/results/ihp-sg13g2/aqm_top/handoff"
 slice_views = "build/aqm_slice/views"
 slice_gds = "build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.gds"
 
@@ -46,6 +46,12 @@ name = "shift"
 sdc = ["constraints/aqm_top_shift.sdc"]
 
 # scan
+# APB byte address of word registers
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored (Gyumri-AQM interface, ports)"
+
 # clock-domain crossings between pclk and clk, all inside the APB slave (specification, Clocking and Resets)
 [[crossing]]
 scheme = "synchroniser"

@@ -79,7 +79,7 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make bench`, `make mutants` | the function checks of both levels |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow, one stage each, each redone when its inputs change in content |
 | `make slice-figures`, `slice-supply-points`, `slice-image-final` | routed slice figures, the feed points of its IR run, its picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco` | the block flow on the slice's views |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-handoff` | the block flow on the slice's views; `top-handoff` puts the supply taps of the ECO database on the grid |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
 | `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-top`, `upf-check`, `upf-check-place` | the project's own function and power-intent checks |
 | `make flat-timing`, `clock-tree`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy, clock latency and skew, the IR sum of both levels |
