@@ -53,4 +53,18 @@ upf-check-place:
 	mkdir -p $(CHECKS_WORK)/upf
 	UPF_DB=$(TOP_RESULTS_DIR)/3_place.odb $(UPF_CHECK)
 
-.PHONY: upf-check upf-check-place
+# the hand-off database, whose antenna diodes on the switched nets the check accepts
+upf-check-final:
+	mkdir -p $(CHECKS_WORK)/upf
+	UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/handoff/6_final.odb $(UPF_CHECK)
+
+# The ECO database, which still has a buffer between slice 2 and its clamp, must fail
+upf-check-final-bad:
+	mkdir -p $(CHECKS_WORK)/upf
+	if UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco/6_final.odb $(UPF_CHECK); then \
+	  echo "FAIL: the power-intent check passed a buffer before a clamp"; exit 1; \
+	else \
+	  echo "PASS: the power-intent check caught the buffer before the clamp"; \
+	fi
+
+.PHONY: upf-check upf-check-place upf-check-final upf-check-final-bad

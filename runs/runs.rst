@@ -27,6 +27,7 @@ top route 1, 9a    routed, ECO  pass (h)    0         pass (h)    0           (i
 top route 1, 13    global rt.   not read    n/a       not read    9,665       -      see record
 slice route 5      routed, ECO  +0.279 (b)  0         +0.068 (b)  0           0 (g)  344,845
 top route 2        routed       not read    n/a       not read    0           0 (j)  see record
+top route 3        routed, ECO  +0.079 (k)  0         +0.075 (k)  0           0 (k)  319,485
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -55,6 +56,10 @@ was not run on it.
 
 (j) Router violations after four passes of detailed routing, on the slice
 views of *Slice route 4*; not finished to GDS.
+
+(k) From the whole sign-off run on the hand-off database, which is SIGNOFF
+OPEN with its IR drop listed in ``signoff/pending``; hold at the fast corner;
+DRC by the kit's deck.
 
 Runs 1 to 7 of the slice used a stale netlist from the first RTL at
 ``PROB_W`` = 16 (see *Slice placement 8*), so only run 8 stands for the

@@ -39,38 +39,65 @@ lay again within 10 um of the south-east corner of ``u_slice0`` (x = 1,820 to
 routing stage took 46 min against 1 h 40 min in *Top route 2* (6 threads,
 four passes).
 
-Sign-off of the ECO database
-----------------------------
+Sign-off
+--------
 
-``signoff run signoff/aqm_top.toml -j 8`` (whole, ``build/signoff/aqm_top``):
+The first whole run, on the ECO database (``signoff run signoff/aqm_top.toml
+-j 8``), passed 26 checks and failed five:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-   * - slack
-     - pass in func, func_sw_off and shift at the slow, typical and fast corners
-   * - electrical, clocks, sdc, constrained, exceptions, corners, parasitics
-     - pass
-   * - routing, antenna, grid, power, placement, macros
-     - pass
-   * - bench, coverage, mutants, gatesim, rtl, equiv, structure, size, design, lock
-     - pass
-   * - lvs
-     - pass
+     - failure
+     - answer
+   * - structure
+     - ``paddr[0]`` and ``paddr[1]`` are read by no cell
+     - listed under ``[[allow]]``: every register is a word, so the interface
+       ignores address bits 1:0
    * - crossings
-     - fail: the configuration listed no crossing (95 unlisted); see below
-   * - ir
-     - fail: VSS 1.19%, VDD 0.86% (VDD_SW 0.07%) against 0.7%
+     - 95 crossings and no ``[[crossing]]`` entry
+     - the four crossings of the APB slave are listed (the request and
+       acknowledge toggles and the core half's link-up level into two-flop
+       synchronizers, both resets into their synchronizers, the held request and
+       the held response as qualified data); ``--only crossings`` then passes 8
+       of 8 items (``build/signoff/aqm_top_crossings``)
    * - drc
-     - DRC_RESULT
+     - 32 markers of ``topmetal2_pin_Offgrid``: the tap pin shapes at x =
+       635.169 and 3215.071 um lie off the kit's 5 nm grid
+     - ``make top-handoff`` moves every supply pin shape onto the 10 nm grid
+       (``snap_taps.tcl``, 8 shapes)
+   * - ir
+     - VSS 1.19%, VDD 0.86% against 0.7%
+     - open (below)
+   * - record
+     - no row for ``aqm_top`` in ``runs/signoff.csv``
+     - the next whole run ran with ``--record``
 
-``signoff/aqm_top.toml`` now lists the four crossings of the APB slave (the
-toggle and link-up synchronizers, both resets, the held request and the held
-response). With them ``signoff run --only crossings``
-(``build/signoff/aqm_top_crossings``) passes 8 of 8 items. The whole run
-started before they were written, so it counts crossings as failed.
+Every other check passed, among them slack in every mode and corner
+(setup +0.079 ns and hold +0.075 ns worst of all), electrical, clocks, lvs,
+routing, antenna, grid, power, bench, coverage, mutants, gatesim, rtl and
+equiv.
+
+The second whole run, on ``make top-handoff`` with the taps on the grid and
+with ``--record``, gave **SIGNOFF OPEN**: 29 checks pass and ir is open, as
+``signoff/pending`` lists it. Its figures are in ``runs/signoff.csv``:
+
+=========================  =============================================
+figure                     value
+=========================  =============================================
+setup WNS, slow / fast     +0.079 / +2.850 ns (func and func_sw_off)
+hold WNS, slow / fast      +0.246 / +0.075 ns
+shift setup / hold         +34.950 ns slow / +0.075 ns fast
+clock latency, skew        2.995 ns, 0.532 ns (slow)
+port skew                  0.264 ns
+IR drop                    VSS 1.19%, VDD 0.86%, VDD_SW 0.07%
+power                      138.6 mW (each slice counted at 25.26 mW)
+standard cells             319,485 um2 of the block's own
+core, die                  7,402,531 um2, 7,490,308 um2
+utilization                88.7%, the four slices counted as macros
+DRC, LVS                   0, pass
+=========================  =============================================
 
 Static IR drop
 --------------
@@ -139,15 +166,22 @@ Own checks on the hand-off
    * - ``upf-check``, ``top-check``
      - pass
    * - ``upf-check-place``
-     - **fail**: ``place6458``, a buffer from global placement, sits on the net from
-       ``u_slice2/cfg_ack`` to its clamp
+     - **fail** (listed miss): ``place6458``, a buffer from global placement, sits on
+       the net from ``u_slice2/cfg_ack`` to its clamp in the placed database
+   * - ``upf-check-final``, ``upf-check-final-bad``
+     - pass on the hand-off (53 outputs of each switched slice meet only their clamps and 108 antenna diodes); the bad input, the ECO database, fails on the buffer
 
-The isolation miss is real. ``isolation_nets.tcl`` holds the 106 nets from
+The isolation miss was real. ``isolation_nets.tcl`` holds the 106 nets from
 the switched slices to their clamps only after global placement, and the
 timing-driven global placement had already kept a buffer on one of them. That
 buffer sits on the always-on supply with a floating input while VDD_SW is
-off. The nets must be held before global placement, and the ECO database
-still has the buffer. Run on the ECO database, the same script also names the
-106 antenna diodes on those nets, which have no supply and need an exemption
-in the check. Neither was changed in this run, so that the flow in the
-repository builds exactly this database.
+off. ``make top-handoff`` now removes every buffer that a switched slice
+output drives (``isolation_eco.tcl``: ``place6458``), routes the joined net
+again, repairs its antenna ratio (208 against 200 on Metal3 at the clamp gate
+once the buffer was gone) and holds the net again. The placed database keeps
+the buffer, so ``upf-check-place`` still fails and stays in as a listed miss;
+``upf-check-final`` passes on the hand-off, where the check now accepts the
+antenna diodes on those nets (they have no supply), and ``upf-check-final-bad``
+fails on the ECO database, which still has the buffer. The flow should hold
+the nets before global placement; that change was not made, so that the flow
+in the repository builds exactly this database.

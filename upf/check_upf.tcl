@@ -77,6 +77,7 @@ foreach slice {2 3} {
     continue
   }
   set outputs 0
+  set diodes 0
   set enables {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] ne "OUTPUT" || [$iterm isSpecial]} continue
@@ -92,6 +93,11 @@ foreach slice {2 3} {
       if {$load eq $iterm} continue
       set cell [$load getInst]
       set load_pin [[$load getMTerm] getName]
+      # An antenna diode has no supply, so a floating input draws no current in it
+      if {[[$cell getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+        continue
+      }
       if {[[$cell getMaster] getName] ne "sg13g2_and2_1" || $load_pin ne "A"
           || ![string match "u_clamp$slice.*" [$cell getName]]} {
         puts "upf: FAIL u_slice$slice/$pin drives [$cell getName]/$load_pin, which is no clamp"
@@ -117,7 +123,7 @@ foreach slice {2 3} {
       puts "upf: FAIL the clamp enable of u_slice$slice comes from [$driver getName]"
       incr failures
     }
-    puts "upf: u_slice$slice: $outputs outputs, clamp enable [lindex $enables 0]"
+    puts "upf: u_slice$slice: $outputs outputs, clamp enable [lindex $enables 0], $diodes antenna diodes on them"
   }
 }
 

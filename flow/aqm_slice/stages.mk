@@ -71,7 +71,7 @@ $(SLICE_RESULTS)/6_final.odb:
 # extraction and repairs hold. Repair with new buffers lost slack in both rounds
 # of Slice route 4, because the resizer times the nets that it adds without wires.
 # The rounds are redone when their scripts or settings change in content.
-SLICE_ECO_INPUTS := flow/common/eco_timing.tcl flow/aqm_slice/stages.mk flow/aqm_slice/aqm_slice_flow.sdc \
+SLICE_ECO_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_slice/stages.mk flow/aqm_slice/aqm_slice_flow.sdc \
 	constraints/aqm_slice.sdc
 $(SLICE_STAMPS)/eco.digest: FORCE
 	@scripts/stage_stamp.sh check $@ $(SLICE_ECO_INPUTS) || scripts/stage_stamp.sh write $@ $(SLICE_ECO_INPUTS)

@@ -83,7 +83,7 @@ TOP_THREADS ?= 8
 top-eco: $(TOP_ECO)/6_final.odb
 
 # The ECO is redone when its script or settings change in content
-TOP_ECO_INPUTS := flow/common/eco_timing.tcl flow/aqm_top/stages.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
+TOP_ECO_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_top/stages.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
 $(TOP_STAMPS)/eco.digest: FORCE
 	@scripts/stage_stamp.sh check $@ $(TOP_ECO_INPUTS) || scripts/stage_stamp.sh write $@ $(TOP_ECO_INPUTS)
 
