@@ -99,6 +99,12 @@ utilization                88.7%, the four slices counted as macros
 DRC, LVS                   0, pass
 =========================  =============================================
 
+The third whole run, on the hand-off after the isolation ECO below
+(``build/signoff/aqm_top``), gave **SIGNOFF OPEN** again: 30 checks pass,
+record among them, and ir is open. Setup +0.079 ns slow and +2.849 ns fast,
+hold +0.247 ns slow and +0.075 ns fast, shift setup +34.950 ns, DRC 0, LVS
+pass, IR as before.
+
 Static IR drop
 --------------
 

@@ -41,14 +41,14 @@ the run records are in `runs/`.
 | slice IR drop, power | 0.7% | 0.057% at 25.26 mW | same |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | same |
 | block global route, detailed route | 0 overflow, 0 violations | 0, 0 | *Top route 3* |
-| block setup WNS, slow / fast | 0 or better | +0.079 / +2.850 ns | *Top route 3* (`build/signoff/aqm_top`) |
-| block hold WNS, slow / fast | 0 or better | +0.246 / +0.075 ns | same |
+| block setup WNS, slow / fast | 0 or better | +0.079 / +2.849 ns | *Top route 3* (`build/signoff/aqm_top`) |
+| block hold WNS, slow / fast | 0 or better | +0.247 / +0.075 ns | same |
 | block DRC, LVS | clean | 0, pass | same |
-| block clock latency, skew (slow) | (own script and sign-off) | 2.995 ns, 0.532 ns | same |
+| block clock latency, skew (slow) | (own script and sign-off) | 2.994 ns, 0.532 ns | same |
 | block power | (workload) | 138.6 mW, each slice at 25.26 mW | same |
 | flat timing across the hierarchy | 0 or better | setup +0.197 ns slow, hold +0.043 ns fast | `make flat-timing`, *Top route 3* |
 | block IR drop | 0.7% per level, 1.6% summed | VSS 1.19%, VDD 0.86%, VDD_SW 0.07% (open); summed 1.25% | *Top route 3*, `make ir-sum` |
-| block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, IR open | same |
+| block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, IR open | same |
 
 What is open is listed in `signoff/pending` with its figure, and the record
 of *Top route 3* lists the misses of the project's own checks.
