@@ -153,9 +153,14 @@ Own checks on the hand-off
    * - target
      - result
    * - ``flat-timing``
-     - pass; func setup +0.197 ns slow, +2.796 ns fast; hold +0.167 ns slow,
-       +0.043 ns fast; across a slice boundary setup +0.794 ns and hold +0.050 ns
-       (the top's flow SPEF at both corners, the slice's sign-off SPEF)
+     - **fail** (listed miss) on the hand-off with both levels' sign-off SPEF: func
+       and func_sw_off setup -0.083 ns slow (TNS -0.144 ns), +2.818 ns fast; hold
+       +0.173 ns slow, +0.043 ns fast; shift passes. The failing path lies inside
+       the top (``u_apb.core_req_addr[3]`` to ``u_regs.resp_rdata[30]``, launch clock
+       3.089 ns, capture 2.745 ns); sign-off, with the slices as Liberty views, read
+       +0.079 ns. Across a slice boundary the worst setup is +0.524 ns and hold
+       +0.107 ns. An earlier run on the ECO database with the top's flow SPEF had
+       passed (+0.197 ns).
    * - ``clock-tree``
      - pass; top registers 2.677 to 3.193 ns (skew 0.516 ns) slow, 1.225 to
        1.521 ns fast; pclk skew 0.019 ns

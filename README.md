@@ -46,12 +46,14 @@ the run records are in `runs/`.
 | block DRC, LVS | clean | 0, pass | same |
 | block clock latency, skew (slow) | (own script and sign-off) | 2.994 ns, 0.532 ns | same |
 | block power | (workload) | 138.6 mW, each slice at 25.26 mW | same |
-| flat timing across the hierarchy | 0 or better | setup +0.197 ns slow, hold +0.043 ns fast | `make flat-timing`, *Top route 3* |
+| flat timing across the hierarchy | 0 or better | setup -0.083 ns slow (miss, inside the top), +2.818 ns fast; hold +0.173 / +0.043 ns | `make flat-timing`, *Top route 3* |
 | block IR drop | 0.7% per level, 1.6% summed | VSS 1.19%, VDD 0.86%, VDD_SW 0.07% (open); summed 1.25% | *Top route 3*, `make ir-sum` |
 | block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, IR open | same |
 
-What is open is listed in `signoff/pending` with its figure, and the record
-of *Top route 3* lists the misses of the project's own checks.
+What is open is listed in `signoff/pending` with its figure. The record of
+*Top route 3* lists the misses of the project's own checks: flat timing
+(-0.083 ns on one path inside the top) and the power-intent check of the
+placed block (a buffer that the hand-off ECO removes).
 
 ## Tools
 
