@@ -87,7 +87,7 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make slice-figures`, `slice-supply-points`, `slice-image-final` | routed slice figures, the feed points of its IR run, its picture |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-handoff` | the block flow on the slice's views; `top-handoff` puts the supply taps of the ECO database on the grid |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
-| `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-top`, `upf-check`, `upf-check-place` | the project's own function and power-intent checks |
+| `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-top`, `upf-check`, `upf-check-place`, `upf-check-final`, `upf-check-final-bad` | the project's own function and power-intent checks |
 | `make flat-timing`, `clock-tree`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy, clock latency and skew, the IR sum of both levels |
 | `make layout-tm2`, `layout-tm2-bad`, `layout-vddsw`, `layout-vddsw-bad` | TopMetal2 spacing (TM2.bR) and VDD_SW reach on the block GDS |
 | `make top-early`, `slice-early` | early sign-off of the constraints |
