@@ -46,6 +46,7 @@
       "+test=pi",
       "+test=wrap",
       "+test=scrub",
+      "+test=lap",
       "+test=bucket",
       "+test=registers",
       "+test=aging"

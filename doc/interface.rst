@@ -252,7 +252,8 @@ Queue protection
 Scrubber
   The slice reads one bucket every 64 cycles in a free cycle, in index
   order, and rewrites it with expiry ``now`` when it has expired. A bucket is
-  therefore visited every 32,768 cycles, far inside half the wrap period. A
+  therefore visited every 32,768 cycles, give or take one cycle, under any
+  traffic, far inside half the wrap period. A
   scrubbed bucket behaves exactly as an expired one, so the scrubber never
   changes a verdict; it only keeps an idle bucket from looking backlogged
   after ``time_now`` wraps.

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 import aqm_model as m
-from slice_cases import Case, UPDATE_SPACING
+from slice_cases import Case, CONFIG_SPACING, UPDATE_SPACING
 
 ROOT = Path(__file__).resolve().parent.parent
 COMMAND = "python3 model/gen_slice_cases.py"
@@ -546,6 +546,104 @@ def scrub_case(prob_w):
     return case
 
 
+# scrubber lap under a full-rate flood of one bucket
+
+def lap_case(prob_w):
+    case = Case("lap", prob_w, seed=10)
+    lap = m.BUCKETS * 64
+    release = boot(case, value=0x000100, step=128, divider=1)
+    rand = case.random
+    flood, probe = 20, 0
+    pi_flows = list(range(1, 9))
+    entries = {flood: dict(target=1000, threshold=20000, ramp_min=0, ramp_scale=0x800),
+               probe: dict(target=1000, threshold=0xFFFF, ramp_min=0, ramp_scale=0x100)}
+    entries.update({f: random_entry(rand) for f in pi_flows})
+    case.phase(release, "program")
+    cycle = program(case, release, entries)
+    cycle = case.write(cycle, m.ADDR_SHIFTS, m.pack_shifts(12, prob_w - 1, 1, 1))
+
+    # The scrubber is due every 64 cycles from the end of the sweep. Each
+    # descriptor reads its bucket in its cycle 5, so the flood takes every due
+    # cycle and every scrubber read lands one cycle late.
+    first_due = release + m.SWEEP_CYCLES + 63
+    start = max(cycle, sweep_end(release)) + 16
+    start += (start + 5 - first_due) % 2
+
+    # end the flood after two laps, 5 cycles before a due cycle
+    slot = -(-(start + 2 * lap + 1024 + 5 - first_due) // 64)
+    stop = first_due + 64 * slot - 5
+
+    # Time runs at 128 ticks a cycle in the first lap and at 256 after it, so
+    # 2^23 ticks, half the wrap, pass in exactly one lap. A bucket that the
+    # scrubber leaves for longer than a lap then looks live at the end. One
+    # that it never reaches in the flood is between half and a whole wrap
+    # behind, so it looks live as well.
+    switch = start + lap
+    case.time(switch, case.time_at(switch), 256, 1)
+
+    # updates of the PI flows every 64 cycles, on the due cycles
+    updates = {}
+    u = start + (first_due - start) % 64
+    number = 0
+    while u < stop:
+        updates[u] = pi_flows[number % len(pi_flows)]
+        case.update(u, updates[u])
+        number += 1
+        u += UPDATE_SPACING
+
+    def updated_near(flow, cycle, window):
+        return any(updates.get(c) == flow for c in range(cycle - window[1], cycle - window[0] + 1))
+
+    # flood of one bucket at the full rate
+    case.phase(start, "flood of one bucket")
+    flood_tuple = case.tuple_for(flood)
+    flood_bucket = m.bucket_index(*flood_tuple, flood)
+    for n in range(start, stop, 2):
+        case.desc(n, flood, rand.choice(ECN_LOW), rand.randrange(64, 1519), flood_tuple)
+
+    # reports in the other cycles: the flood flow's low-latency queue and the PI flows' classic queues
+    for number, n in enumerate(range(start + 1, stop, 2)):
+        if number % 2 == 0:
+            case.report(n, flood, 1, rand.randrange(500, 4000))
+            continue
+        flow = pi_flows[(number // 2) % len(pi_flows)]
+        if not updated_near(flow, n, (-2, 10)):
+            case.report(n, flow, 0, rand.randrange(500, 8000))
+
+    # configuration reads, one every 10 cycles
+    addresses = [2 * flood, 2 * flood + 1, 2 * probe, 2 * probe + 1]
+    addresses += [a for f in pi_flows for a in (2 * f, 2 * f + 1)]
+    addresses += [m.ADDR_GAINS, m.ADDR_SHIFTS, m.ADDR_CONTROL, m.ADDR_SEED, m.ADDR_STATUS]
+    addresses += [m.ADDR_PI_BASE + f for f in [flood, probe] + pi_flows]
+    number = 0
+    for n in range(start + 3, stop, CONFIG_SPACING):
+        addr = addresses[number % len(addresses)]
+        number += 1
+        if addr >= m.ADDR_PI_BASE and updated_near(addr & 0xFF, n, (-10, 10)):
+            addr = m.ADDR_STATUS
+        case.read(n, addr)
+
+    # Probe every other bucket once, downwards from the bucket of the next due
+    # cycle. On schedule, its last check lies one cycle less than a lap before
+    # the first probe's write-back. A scrubber that runs late leaves the
+    # buckets just ahead of it stale, and the downward probes pass them first.
+    case.phase(stop, "probe every bucket")
+    probe_tuples = {}
+    while len(probe_tuples) < m.BUCKETS - 1:
+        five_tuple = case.tuple_for(probe)
+        bucket = m.bucket_index(*five_tuple, probe)
+        if bucket != flood_bucket:
+            probe_tuples.setdefault(bucket, five_tuple)
+    n = stop
+    for offset in range(m.BUCKETS):
+        bucket = (slot - offset) % m.BUCKETS
+        if bucket in probe_tuples:
+            case.desc(n, probe, rand.choice(ECN_LOW), rand.randrange(64, 1519), probe_tuples[bucket])
+            n += 2
+    case.end(n + 40)
+    return case
+
+
 # back-to-back descriptors on a few shared buckets
 
 def bucket_case(prob_w):
@@ -761,8 +859,8 @@ def registers_case(prob_w):
     return case
 
 
-BUILDERS = [workload, reset_case, sojourn_case, pi_case, wrap_case, scrub_case, bucket_case, registers_case,
-            aging_case]
+BUILDERS = [workload, reset_case, sojourn_case, pi_case, wrap_case, scrub_case, lap_case, bucket_case,
+            registers_case, aging_case]
 
 
 def main():

@@ -25,8 +25,9 @@ module aqm_sram_2p_512x32 (
   logic [31:0] unused_b_dout;
 
   aqm_sram_2p_ctrl #(
-    .ADDR_W(9),
-    .DATA_W(32)
+    .ADDR_W   (9),
+    .DATA_W   (32),
+    .FULL_MASK(1'b1)
   ) u_ctrl (
     .clk        (clk),
     .rst_n      (rst_n),

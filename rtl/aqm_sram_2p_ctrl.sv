@@ -2,7 +2,8 @@
 
 module aqm_sram_2p_ctrl #(
   parameter int ADDR_W = 8,
-  parameter int DATA_W = 32
+  parameter int DATA_W = 32,
+  parameter bit FULL_MASK = 1'b0
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -34,16 +35,20 @@ module aqm_sram_2p_ctrl #(
   logic              rd_merge;
   logic              rd_forward;
   logic              collision;
+  logic              hold;
   logic              rd_hits_held;
 
+  // A full-mask write that meets a read of its own address goes straight to the macro, and the
+  // read takes the write data instead, so no held write takes port B in the next cycle.
   assign collision    = rd_en && wr_en && (rd_addr == wr_addr);
+  assign hold         = collision && !FULL_MASK;
   assign rd_hits_held = rd_en && held_valid && (rd_addr == held_addr);
   assign wr_busy      = held_valid;
 
   // macro ports
-  assign mem_rd_en   = rd_en && !rd_hits_held;
+  assign mem_rd_en   = rd_en && !rd_hits_held && !(collision && FULL_MASK);
   assign mem_rd_addr = rd_addr;
-  assign mem_wr_en   = held_valid || (wr_en && !collision);
+  assign mem_wr_en   = held_valid || (wr_en && !hold);
   assign mem_wr_addr = held_valid ? held_addr : wr_addr;
   assign mem_wr_data = held_valid ? held_data : wr_data;
   assign mem_wr_mask = held_valid ? held_mask : wr_mask;
@@ -56,7 +61,7 @@ module aqm_sram_2p_ctrl #(
       held_data  <= '0;
       held_mask  <= '0;
     end else begin
-      held_valid <= collision;
+      held_valid <= hold;
       if (collision) begin
         held_addr <= wr_addr;
         held_data <= wr_data;

@@ -2231,10 +2231,9 @@ module aqm_top_tb;
       wait_directed();
 
       // Move time past every expiry and let the scrubber make a full pass beside
-      // pairs of low-latency descriptors to one bucket two cycles apart. The
-      // held write-back of each pair takes the bucket port in the cycle after
-      // the second read, which makes a scrubber write in that cycle retry. The
-      // second jump would make an unscrubbed bucket look backlogged again.
+      // pairs of low-latency descriptors to one bucket two cycles apart, whose
+      // write-back meets the second read of each pair. The second jump would
+      // make an unscrubbed bucket look backlogged again.
       $display("[%0.0f ns] scrubber pass beside pairs of descriptors to one bucket", $realtime);
       charge_time = now_ticks;
       set_time(charge_time + 24'h40_0000);
