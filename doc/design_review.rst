@@ -236,3 +236,102 @@ specification and in *Gyumri-AQM interface*.
      - ``aqm_slice_tb +test=sojourn``, which places a report and a
        descriptor of one flow at every offset from -3 to +10 cycles of a PI
        update of that flow.
+
+Review of the block power grid
+------------------------------
+
+The block's drop missed its share of 0.7% in *Top route 3* (VSS 1.19%), so
+the block grid was changed: TopMetal2 VDD and VSS straps of 30 um in place of
+14 um, VDD_SW straps of 8 um, and TopMetal1 trunks joined to TopMetal2 only,
+four of 10 um in the centre column and two of 8 um in each strip. The change
+was reviewed from the requirements, the specification and a description of
+the change alone, with hand calculations and a resistor mesh of the straps
+and the slice pins. The mesh gave VSS 1.14% on the old grid, against 1.19%
+from sign-off, and 0.37% on the new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - case
+     - status
+     - fix or result
+     - covered by
+   * - DR-18
+     - Tap and strap currents at the workload: 115.5 mA on VSS, 73.4 mA on
+       VDD and 42.1 mA on VDD_SW. A centre VSS tap carries 24.4 mA, an outer
+       one about 16.7 mA, and a 10 um column trunk at most 4.0 mA.
+     - passes
+     - The heaviest TopMetal2 segment, beside a centre tap, carries
+       0.41 mA/um against 16 mA/um. A trunk carries 0.40 mA/um against
+       15 mA/um, and 0.054 mA in each of the 75 cuts at a strap against
+       10 mA. Every margin exceeds 25 times at 1.25 times the power.
+     - Sign-off IR and current of *Top route 4*.
+   * - DR-19
+     - First-order VSS drop from an outer south tap along the edge strap,
+       across the slice row and along the spine.
+     - passes
+     - 4.3 mV (0.36%), of which the slice row takes 2.1 mV. The wider south
+       edge strap now overlaps the slice pins, which the 14 um strap missed
+       by 0.12 um, and that join removes the old bottleneck of 17 um of
+       channel TopMetal1 beside the taps.
+     - Sign-off IR of *Top route 4* and ``make ir-sum``.
+   * - DR-20
+     - VDD_SW with its four taps after the straps are narrowed to 8 um. Each
+       tap carries 10.5 mA.
+     - passes
+     - 455 um of 8 um strap from a tap to the slice edge measures 0.82 ohm,
+       which gives 2.2 mV (0.18%) with the load taken off evenly. The 0.7%
+       share holds.
+     - Sign-off IR of *Top route 4*.
+   * - DR-21
+     - TopMetal2 lines wider than 5 um side by side for over 50 um (TM2.bR).
+     - passes
+     - VDD and VSS straps keep 20 um apart, and each VDD_SW strap keeps
+       6.00 um from the straps on either side. A VDD_SW strap over 10 um wide
+       would fail.
+     - ``make layout-tm2`` on the GDS of *Top route 4*.
+   * - DR-22
+     - The south edge VSS strap (y 0.34 to 30.34 um) lies 0.34 um inside the
+       outline, so a wide chip TopMetal2 line along the south edge could come
+       within 5 um of it, which no check of the block can see.
+     - settled by a rule
+     - The chip must keep its TopMetal2 5 um clear of the block outline, and
+       *Gyumri-AQM integration notes* give that keep-out. Narrowing the edge
+       strap would move its centre off the slice feed points.
+     - *Gyumri-AQM integration notes*, outline and keep-out.
+   * - DR-23
+     - The column trunks take 15 of the 33 TopMetal1 tracks that the column
+       had outside its two pairs, and *Top route 3* used nearly all of them
+       for the clock, reset, APB and scan wires that run north-south there.
+     - passes
+     - Those wires move to Metal2 and Metal4, which have over 300 tracks each
+       across the column. Without the column trunks VSS would still read
+       0.43% to 0.51%, so they can be dropped if the column does not route.
+     - Global route of *Top route 4*: 0 overflow on every layer, TopMetal1
+       at 950 of 37,155 (2.6%).
+   * - DR-24
+     - Slice feed points under the wider straps.
+     - passes
+     - The strap centres do not move, so the slice's own IR run keeps its
+       feed points. The wider straps also reach the pin ends and add feed
+       points that the slice run leaves out, so its figure stays on the safe
+       side.
+     - Sign-off IR of the slice and ``make ir-sum``.
+   * - DR-25
+     - LVS of VDD_SW against VDD with the trunks, the wider straps, the moved
+       strip pairs and the east-strip join. The 30 um VDD straps over slices 2
+       and 3 now also cover the ends of VDD_SW slice pins.
+     - passes
+     - No new shape touches a VDD_SW shape. The join keeps 3.00 um from the
+       moved strip pair, and the VDD crossings over slices 2 and 3 carry no
+       via.
+     - Sign-off LVS and ``make layout-vddsw`` on *Top route 4*.
+   * - DR-26
+     - TopMetal1 spacing of the wide trunks, 2.00 um apart and 3.32 um from
+       the column and strip pairs.
+     - passes
+     - Above the 1.64 um minimum. The kit's rules for wide TopMetal1 lines
+       are left to the kit's DRC deck.
+     - Sign-off DRC of *Top route 4*.

@@ -131,8 +131,8 @@ compares the tag, tests the expiry, adds the charge and applies the cap,
 because a second descriptor to the same bucket can follow two cycles later.
 That descriptor's bucket read is sampled at its own edge 6, which is edge 8
 of the first one and the same edge as the first one's write-back. The
-two-port wrapper merges the held write into the read data (see below), and
-this merge is the bypass for back-to-back packets. No other forwarding path
+two-port wrapper serves that read from the write data (see below), and this
+is the bypass for back-to-back packets. No other forwarding path
 exists. The score leaves the loop at edge 8 and is compared with the flow's
 threshold in cycle 8.
 
@@ -210,6 +210,13 @@ goes into the macro at the next edge, and the wrapper asserts ``wr_busy`` for
 that cycle, in which its users must not write. This matters most for the
 sojourn memory, where a report writes only its own queue's half of the word
 and the merge keeps the stored other half.
+
+The bucket memory is always written whole, so its wrapper is built with
+``FULL_MASK``. There a write that meets a read of its own address goes into
+the macro at once, the read is not sent to the macro, and the read takes the
+write data. No write is held and ``wr_busy`` stays low. A held write-back
+would take port B in every free cycle of a flood of one bucket, which is the
+only cycle in which the scrubber can write (see *Bucket expiry*).
 
 A second read of the same address can follow in the cycle of the held write,
 for example a PI read after a descriptor read of the same flow. The macro
@@ -319,9 +326,13 @@ every threshold, so the cap never hides a redirect. A heavy microflow
 therefore cannot push its expiry past half the wrap.
 
 The scrubber reads one bucket every 64 cycles in a free cycle and rewrites an
-expired bucket with expiry ``time_now``. It visits every bucket within 32,768
-cycles, which is at most 32,768 ticks, so an idle bucket never falls more than
-that behind ``time_now``. A scrubbed bucket gives the same verdicts as the
+expired bucket with expiry ``time_now``. A descriptor read takes at most every
+second cycle of the bucket port, so the scrubber's read is at most one cycle
+late, and its write never meets another write because the bucket wrapper
+holds none. Each bucket is therefore visited once in every 32,768 cycles,
+give or take one cycle, and within 32,772 cycles of the sweep after a reset.
+That is at most 32,772 ticks, far inside half the wrap, so an idle bucket
+never looks backlogged. A scrubbed bucket gives the same verdicts as the
 expired bucket it replaces.
 
 Floorplan
@@ -488,9 +499,10 @@ block (*Top route 1*), so the router keeps only 0.2 of Metal3 and 0.1 of
 Metal5 in reserve there.
 
 The 40 um west channel holds the two descriptor stages of groups 0 and 1
-(258 flops for each slice) at about 70% density. The TopMetal1 straps in the
-two 40 um strips are therefore 2.5 um wide, because the via stacks from a
-strap down to Metal1 close Metal2 and Metal4 beneath it.
+(258 flops for each slice) at about 70% density. The TopMetal1 pairs that
+feed the cells in the two 40 um strips are therefore 2.5 um wide, because the
+via stacks from a strap down to Metal1 close Metal2 and Metal4 beneath it. The
+supply trunks beside them have no stacks and close only TopMetal1 tracks.
 
 Clocking
 --------
@@ -675,18 +687,31 @@ the levels because their drops add.
      - VDD, VSS
    * - top
      - TopMetal1
-     - north-south, in pairs
-     - 6.0
-     - channels and spine
+     - north-south, in pairs to Metal1
+     - 6.0 (2.5 in the strips)
+     - column, strips and spine
+     - VDD, VSS
+   * - top
+     - TopMetal1
+     - north-south trunks to TopMetal2 only
+     - 10.0 (8.0 in the strips)
+     - four in the column, two in each strip
      - VDD, VSS
    * - top
      - TopMetal2
      - east-west
-     - 14.0
+     - 30.0
      - 100
-     - VDD, VSS, and VDD_SW over slices 2 and 3
+     - VDD, VSS
+   * - top
+     - TopMetal2
+     - east-west, over slices 2 and 3
+     - 8.0
+     - 100
+     - VDD_SW
 
-The pitch of a pair of straps is given once for both nets. The Metal5 straps
+The pitch of a pair of straps is given once for both nets, and the VDD and
+VSS straps on TopMetal2 alternate 50 um apart. The Metal5 straps
 of the slice cross the macros' Metal4 supply pins, and its TopMetal1 straps
 are also its supply pins. The top uses TopMetal2 for power only. Its straps
 cross every slice and join every slice TopMetal1 pin that they cross. Over
@@ -695,7 +720,10 @@ the slices' VDD pins, which connects them to VDD_SW and to nothing else. The top
 carries current from the north and south taps on its own TopMetal1 straps in
 the west channel, the column, the east strip and across the spine, so the top
 grid is connected without the slices and the top's figure includes the path
-from the edge taps. The slice run is fed at the points where the top's
+from the edge taps. Most of that current runs on the trunks, which span the
+die from the south edge strap to the north edge strap and join every
+TopMetal2 strap of their net that they cross. With straps of 14 um and no
+trunks the block's drop was 1.19% on VSS (*Top route 3*). The slice run is fed at the points where the top's
 TopMetal2 straps cross its pins, so its figure includes its own TopMetal1. A
 script of the project adds the two levels' drops for each rail and holds the
 sum to 1.6%.
@@ -706,7 +734,8 @@ each of slices 2 and 3 on the strap nearest its middle.
 
 TopMetal2 lines wider than 5 um must keep 5 um apart where they run side by
 side for more than 50 um (the kit's TM2.bR), in straps and rings too. The
-straps above are 14 um wide and keep 11 um or more apart.
+VDD and VSS straps keep 20 um apart, and over slices 2 and 3 each VDD_SW strap
+keeps 6 um from the straps on either side of it.
 
 Test
 ----
@@ -776,6 +805,11 @@ also take ``+seed=N``.
    * - ``aqm_slice_tb +test=scrub``
      - descriptor pairs two cycles apart on one bucket while the scrubber
        runs
+   * - ``aqm_slice_tb +test=lap``
+     - full-rate descriptors to one bucket in the phase that takes every
+       free cycle of the scrubber, reports between them, PI updates every
+       64 cycles and configuration reads, for two laps of 32,768 cycles, then
+       one probe of every other bucket, which must read as idle
    * - ``aqm_slice_tb +test=bucket``
      - back-to-back descriptors of several flows that hash to four buckets
    * - ``aqm_slice_tb +test=registers``
@@ -834,8 +868,18 @@ them, are listed in *Gyumri-AQM design review*.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen at commit ``4ce0e40``. The slice and block
+The RTL under ``rtl/`` was frozen at commit ``4ce0e40``. The slice and block
 outlines above are sized from the routed area of that RTL, and every layout
-figure in the run records from *Slice route 3* and *Top route 1* on is of
-that RTL. A later change to ``rtl/`` reopens the outline, the layout of both
-levels and their sign-off.
+figure in the run records from *Slice route 3* to *Slice route 5* and from
+*Top route 1* to *Top route 4* is of that RTL. A later change to ``rtl/``
+reopens the layout of both levels and their sign-off.
+
+One change was made after the freeze. ``aqm_slice_tb +test=lap`` showed that
+a full-rate flood of one bucket stalled the scrubber for as long as the flood
+lasted: every scrubber check met the held write-back of the flood in the
+bucket wrapper and retried the same bucket, so no bucket was scrubbed and
+every idle bucket read as backlogged once ``time_now`` had moved half the
+wrap. The bucket wrapper now writes a colliding full-mask write at once
+(``FULL_MASK``). The change removes 14 word-level cells from the slice, so
+the outline stands, and the closing run lays out and signs off both levels
+on the changed RTL.

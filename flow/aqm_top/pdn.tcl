@@ -58,7 +58,8 @@ set strap_x [list \
 set strip_width 2.5
 set strip_gap 2.0
 set strip_pair [expr { 2 * $strip_width + $strip_gap }]
-foreach x [list [expr { ($west_x0 - $strip_pair) / 2 }] [expr { $east_x1 + ($die_width - $east_x1 - $strip_pair) / 2 }]] {
+# Each pair sits beside its slice, so that the outer side of the strip is free for the supply trunks
+foreach x [list [expr { $west_x0 - $strip_pair - 4.0 }] [expr { $east_x1 + 9.0 }]] {
   add_pdn_stripe -grid top -layer TopMetal1 -width $strip_width -spacing $strip_gap -offset [format %.2f $x] \
     -pitch [expr { 2 * $strip_pair }] -number_of_straps 1 -nets {VDD VSS}
 }
@@ -75,7 +76,10 @@ foreach x $strap_x {
 }
 
 # TopMetal2 east-west straps, VSS and VDD every 100 um
-set tm2_width 14.0
+# At 30 um the VDD and VSS straps keep 6 um from the 8 um VDD_SW straps that run midway between them
+# over slices 2 and 3, which TM2.bR needs (5 um beside a line over 5 um wide for over 50 um).
+set tm2_width 30.0
+set tm2_switched_width 8.0
 set tm2_pitch 100.0
 set tm2_offset 4.0
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset \
@@ -86,3 +90,8 @@ add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 # Every slice joins the straps that cross its TopMetal1 pins of the same net
 define_pdn_grid -macro -name slices -instances $slice_patterns -grid_over_pg_pins
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
+
+# TopMetal1 trunks, laid after the grid by supply_trunks.tcl
+set trunk_width 10.0
+set trunk_gap 2.0
+set strip_trunk_width 8.0

@@ -1,7 +1,7 @@
 # VDD_SW straps and supply taps
 
 # Build the VDD_SW straps in a second pass, since a macro grid with straps of its own clears the VDD and VSS straps over its slices.
-global tm2_width tm2_pitch tm2_offset
+global tm2_switched_width tm2_pitch tm2_offset
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SW
 
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     set offset [expr { $offset + $tm2_pitch }]
   }
   define_pdn_grid -macro -name [$inst getName]_switched -instances "^[$inst getName]\$" -grid_over_pg_pins
-  add_pdn_stripe -grid [$inst getName]_switched -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
+  add_pdn_stripe -grid [$inst getName]_switched -layer TopMetal2 -width $tm2_switched_width -pitch $tm2_pitch \
     -offset [format %.2f $offset] -nets {VDD_SW}
   add_pdn_connect -grid [$inst getName]_switched -layers {TopMetal1 TopMetal2}
 }
@@ -76,6 +76,9 @@ foreach swire [$switched_net getSWires] {
 odb::dbSBox_create $join_wire $tm1 $strip_x0 $join_low $strip_x1 $join_high STRIPE
 utl::info FLW 945 "Joined the VDD_SW straps on TopMetal1 from [expr { $join_low / double($dbu) }] to [expr { $join_high / double($dbu) }] um"
 
+# Supply trunks on TopMetal1
+source $::env(TOP_FLOW_DIR)/supply_trunks.tcl
+
 # Supply taps on TopMetal2
 
 # Remove the pins that pdngen put at every strap end, so that supply enters only at the taps
@@ -108,7 +111,8 @@ proc add_tap { net_name box x } {
     $bterm setSigType [[$block findNet $net_name] getSigType]
     $bterm setIoType INOUT
   }
-  set x0 [expr { max([$box xMin], $x - $tap_length / 2) }]
+  # Start each tap on the 10 nm grid, since fractions of the die width fall off the kit's 5 nm drawing grid
+  set x0 [expr { round(max([$box xMin], $x - $tap_length / 2) / 10.0) * 10 }]
   set bpin [odb::dbBPin_create $bterm]
   odb::dbBox_create $bpin [[ord::get_db_tech] findLayer TopMetal2] $x0 [$box yMin] [expr { $x0 + $tap_length }] [$box yMax]
   $bpin setPlacementStatus FIRM
