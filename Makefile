@@ -14,6 +14,7 @@ help:
 	@echo "make slice-place    slice flow through detailed placement"
 	@echo "make top-place      top flow through detailed placement"
 	@echo "make signoff        rebuild every level and run the whole sign-off"
+	@echo "make handoff        hand-off views of the signed-off slice and block into build/handoff"
 
 # reference model cases
 cases:
@@ -55,9 +56,9 @@ FORCE:
 
 -include flow/aqm_slice/stages.mk
 -include flow/aqm_top/stages.mk
--include flow/aqm_top/handoff.mk
 -include flow/checks.mk
 -include flow/layout_checks.mk
 -include flow/signoff_checks.mk
+-include flow/handoff.mk
 
 .PHONY: help cases bench mutants test signoff top-early-synth top-early

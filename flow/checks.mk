@@ -53,15 +53,17 @@ upf-check-place:
 	mkdir -p $(CHECKS_WORK)/upf
 	UPF_DB=$(TOP_RESULTS_DIR)/3_place.odb $(UPF_CHECK)
 
-# the hand-off database, whose antenna diodes on the switched nets the check accepts
+# the block after its ECO, whose antenna diodes on the switched nets the check accepts
 upf-check-final:
 	mkdir -p $(CHECKS_WORK)/upf
-	UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/handoff/6_final.odb $(UPF_CHECK)
+	UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco/6_final.odb $(UPF_CHECK)
 
-# The ECO database, which still has a buffer between slice 2 and its clamp, must fail
+# The same database with a buffer planted between slice 2's cfg_ack and its clamp must fail
 upf-check-final-bad:
 	mkdir -p $(CHECKS_WORK)/upf
-	if UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco/6_final.odb $(UPF_CHECK); then \
+	PLANT_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco/6_final.odb PLANT_OUT=$(CHECKS_WORK)/upf/planted.odb \
+	  openroad -no_init -threads 4 -exit tests/power/plant_buffer.tcl
+	if UPF_DB=$(CHECKS_WORK)/upf/planted.odb $(UPF_CHECK); then \
 	  echo "FAIL: the power-intent check passed a buffer before a clamp"; exit 1; \
 	else \
 	  echo "PASS: the power-intent check caught the buffer before the clamp"; \
