@@ -23,13 +23,23 @@ step() {
   fi
 }
 
-# Build the slice to its views, then sign it off
+# Build the slice to its views
 step slice-route make --no-print-directory slice-final
 step slice-build make --no-print-directory slice-views slice-figures
-step slice-signoff signoff run signoff/aqm_slice.toml -j "$jobs" --out build/signoff/aqm_slice
 
-# Build the block on the slice views, then sign it off
-step top-build make --no-print-directory top-final top-final-image top-eco top-handoff
+# Sign the slice off while the block is built on its views, which is all that the block flow reads
+mkdir -p build/signoff
+signoff run signoff/aqm_slice.toml -j "${SLICE_SIGNOFF_JOBS:-6}" --out build/signoff/aqm_slice > build/signoff/aqm_slice.log 2>&1 &
+slice_signoff=$!
+slice_start=$(date +%s)
+step top-build make --no-print-directory top-final top-final-image top-eco
+echo "=== signoff: waiting for the slice sign-off"
+if wait "$slice_signoff"; then slice_status=0; else slice_status=1; fi
+tail -n 3 build/signoff/aqm_slice.log
+step slice-signoff test "$slice_status" -eq 0
+echo "=== signoff: slice sign-off took $(( $(date +%s) - slice_start )) s"
+
+# Sign the block off
 step top-signoff signoff run signoff/aqm_top.toml -j "$jobs" --out build/signoff/aqm_top
 
 # Own checks of both levels, each with its bad input

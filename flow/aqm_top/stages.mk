@@ -12,9 +12,9 @@ TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_RTL_FILES := $(shell sed -n '/^export VERILOG_FILES ?= /,/aqm_top.sv$$/p' flow/aqm_top/config.mk | tr -d '\\' | sed 's/export VERILOG_FILES ?= //')
 TOP_SYNTH_INPUTS := $(TOP_RTL_FILES) flow/aqm_top/config.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc \
 	$(addprefix $(TOP_SLICE_VIEWS)/,aqm_slice.lef aqm_slice_slow.lib aqm_slice_fast.lib)
-TOP_FLOORPLAN_INPUTS := $(addprefix flow/aqm_top/,config.mk floorplan_targets.tcl outline.tcl place_slices.tcl slice_keepout.tcl pdn.tcl switched_supply.tcl fastroute.tcl) \
+TOP_FLOORPLAN_INPUTS := $(addprefix flow/aqm_top/,config.mk floorplan_targets.tcl outline.tcl place_slices.tcl slice_keepout.tcl pdn.tcl switched_supply.tcl supply_trunks.tcl fastroute.tcl) \
 	flow/common/scan_replace.tcl flow/common/make_tracks.tcl
-TOP_PLACE_INPUTS := $(addprefix flow/aqm_top/,config.mk pins.tcl post_global_place.tcl isolation_nets.tcl) \
+TOP_PLACE_INPUTS := $(addprefix flow/aqm_top/,config.mk pins.tcl pre_global_place.tcl post_global_place.tcl isolation_nets.tcl) \
 	flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 TOP_CTS_INPUTS := flow/aqm_top/config.mk flow/aqm_top/post_cts.tcl flow/common/post_cts.tcl flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
 TOP_ROUTE_INPUTS := flow/aqm_top/config.mk flow/aqm_top/antenna_diodes.tcl
@@ -75,7 +75,10 @@ top-check: top-place
 .PHONY: top-check
 
 # Timing and electrical ECO on the routed block, with the sign-off parasitics of the routed database
-# Setup is repaired to 0.5 ns, because on the slice the ECO read +0.068 ns where sign-off then found -0.350 ns
+# Slow stages are sized up to a setup margin of 0.3 ns, as on the slice, because the resizer's repair
+# times the nets that it changes without their wires. The ECO reads the kit's Liberty, whose revision
+# times cells about 2% slower than the flow's copy that sign-off reads, and flat timing reads the kit's
+# too: in Top route 3 that gap alone took a path inside the top from +0.079 ns to -0.083 ns.
 TOP_ECO := $(TOP_WORK)/results/ihp-sg13g2/aqm_top/eco
 TOP_ECO_SIGNOFF := build/signoff/aqm_top_eco_base
 TOP_THREADS ?= 8
@@ -96,7 +99,7 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.digest
 	rm -f $(TOP_ECO)/6_1_fill.odb
 	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
 	  ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics ECO_OUT=$(TOP_ECO)/6_1_fill.odb ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco \
-	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_SETUP_MARGIN=0.5 \
+	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=size ECO_SETUP_MARGIN=0.3 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/common/eco_timing.tcl
 	test -s $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
