@@ -19,6 +19,7 @@ help:
 # reference model cases
 cases:
 	python3 model/gen_slice_cases.py
+	python3 model/gen_fourstate_case.py
 
 # function checks
 bench:

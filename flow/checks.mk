@@ -7,11 +7,11 @@ TOP_STAGE ?= final
 
 # four-state simulation of the RTL with slices 2 and 3 unknown
 fourstate:
-	tests/fourstate/run.sh
+	FOURSTATE_WORK=$(CHECKS_WORK)/fourstate tests/fourstate/run.sh
 
 # The same run with ISO_EN cleared must fail
 fourstate-bad:
-	if tests/fourstate/run.sh +release_clamp; then \
+	if FOURSTATE_WORK=$(CHECKS_WORK)/fourstate tests/fourstate/run.sh +release_clamp; then \
 	  echo "FAIL: the four-state simulation passed with the clamps open"; exit 1; \
 	else \
 	  echo "PASS: the four-state simulation caught the open clamps"; \
@@ -19,7 +19,7 @@ fourstate-bad:
 
 # The same run on the final block and slice netlists
 fourstate-netlist:
-	TOP_STAGE=$(TOP_STAGE) tests/fourstate/run.sh --netlist
+	TOP_STAGE=$(TOP_STAGE) FOURSTATE_WORK=$(CHECKS_WORK)/fourstate tests/fourstate/run.sh --netlist
 
 .PHONY: fourstate fourstate-bad fourstate-netlist
 

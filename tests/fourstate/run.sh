@@ -5,7 +5,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-work=build/own_checks/fourstate
+work=${FOURSTATE_WORK:-build/own_checks/fourstate}
 mkdir -p "$work"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -19,7 +19,7 @@ if [[ ${1:-} == --netlist ]]; then
   top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
   top_stage=${TOP_STAGE:-final}
   case $top_stage in
-    final) top_netlist=${top_results%/base}/eco/6_final.v ;;
+    final) top_netlist=${TOP_NETLIST:-${top_results%/base}/eco/6_final.v} ;;
     cts)   top_db=$top_results/4_cts.odb ;;
     place) top_db=$top_results/3_place.odb ;;
     *)     echo "fourstate: unknown top stage $top_stage"; exit 1 ;;
@@ -75,6 +75,22 @@ else
   "
 fi
 plusargs=("$@")
+
+# Regenerate the case from the reference model, so that a stale case fails
+echo "fourstate: checking tests/cases/fourstate_groups against the model"
+if ! python3 model/gen_fourstate_case.py --out "$work/case" > "$work/case.log" 2>&1; then
+  cat "$work/case.log"
+  echo "fourstate: FAIL"
+  exit 1
+fi
+cat "$work/case.log"
+for file in fourstate_groups.stim fourstate_groups.verdicts; do
+  if ! cmp -s "$work/case/$file" "tests/cases/$file"; then
+    echo "fourstate: tests/cases/$file differs from the model; run python3 model/gen_fourstate_case.py"
+    echo "fourstate: FAIL"
+    exit 1
+  fi
+done
 
 # Compile with the kit's cell and SRAM models
 # The kit's specify blocks raise one warning per edge path, which is filtered.
