@@ -260,7 +260,8 @@ Scrubber
 
 PI update
   The top sends ``upd_valid`` with a flow index every ``UPD_PERIOD`` cycles
-  and walks the 256 flows in order. For the update of flow f the slice reads
+  and walks the 256 flows in order. Setting ``UPD_EN`` starts the walk at
+  flow 0, and the first update follows ``UPD_PERIOD`` cycles later. For the update of flow f the slice reads
   the flow's target ``T``, its PI state (p, ``age_c``, ``age_l``, ``prev``)
   and its classic delay ``dc``, then writes:
 
