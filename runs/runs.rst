@@ -28,6 +28,7 @@ top route 1, 13    global rt.   not read    n/a       not read    9,665       - 
 slice route 5      routed, ECO  +0.279 (b)  0         +0.068 (b)  0           0 (g)  344,845
 top route 2        routed       not read    n/a       not read    0           0 (j)  see record
 top route 3        routed, ECO  +0.079 (k)  0         +0.075 (k)  0           0 (k)  319,485
+top route 4        routed, ECO  +0.504 (l)  0         +0.079 (l)  0           0 (l)  319,390
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -60,6 +61,10 @@ views of *Slice route 4*; not finished to GDS.
 (k) From the whole sign-off run on the hand-off database, which is SIGNOFF
 OPEN with its IR drop listed in ``signoff/pending``; hold at the fast corner;
 DRC by the kit's deck.
+
+(l) From the whole sign-off run on the ECO database, with the TopMetal1
+trunks; it fails only ``levels`` (the slice RTL changed after its views) and
+``record``; hold at the fast corner; DRC by the kit's deck.
 
 Runs 1 to 7 of the slice used a stale netlist from the first RTL at
 ``PROB_W`` = 16 (see *Slice placement 8*), so only run 8 stands for the
