@@ -72,7 +72,7 @@ checks, DRC (kit deck, 29 min) and LVS among them, and failed three:
 =========================  =============================================
 figure                     value
 =========================  =============================================
-setup WNS, slow            +0.504 ns (func and func_sw_off)
+setup WNS, slow            +0.504 ns (func), +0.739 ns (func_sw_off)
 hold WNS, fast             +0.079 ns
 IR drop (sign-off)         VSS 0.46%, VDD 0.36%, VDD_SW 0.12%
 IR sum, ``make ir-sum``    VSS 0.521%, VDD 0.411%, VDD_SW 0.172%

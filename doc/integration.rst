@@ -1,0 +1,1009 @@
+Gyumri-AQM integration notes
+============================
+
+Gyumri-AQM (``aqm_top``) is a hard block of 3,870.24 x 1,935.36 um that you
+place on the chip as one macro. It contains four copies of the hardened slice
+(``u_slice0`` to ``u_slice3``), one for each service group, and the top logic
+in the channels between them. Descriptors enter on the west edge, verdicts and
+dequeue reports use the east edge, and clocks, resets and APB enter on the
+north edge over the centre column. The block has three supplies. VDD feeds
+the top logic and slices 0 and 1, VDD_SW feeds slices 2 and 3 and is switched
+by the board, and VSS is common. Each supply enters at TopMetal2 taps on the
+block's own straps.
+
+The function of every port and register is given in *Gyumri-AQM interface*,
+and the floorplan, clocking and power intent are derived in *Gyumri-AQM
+specification*. This page gives what you need to place, supply, clock, reset
+and test the block on the chip. Every figure names the run that gave it. The
+block figures are those of *Top route 4*, the first run with the power grid
+that the specification describes, built on the slice of *Slice route 5*. The
+block is not signed off yet (see "Open items"). The closing run lays out and
+signs off both levels again on the slice RTL as changed after *Top route 4*,
+and its figures will replace those on this page.
+
+Outline and placement
+---------------------
+
+The outline, the placement of the slices and the pin positions below are
+read from the routed database of *Top route 4*, and every pin lies where it
+lay in *Top route 3*. The outline is a rectangle from (0, 0) to (3,870.24,
+1,935.36) um, on the kit's 0.48 x 3.78 um standard-cell site. Standard-cell
+rows run over the full width from y = 11.34 to 1,924.02 um, so the 11.34 um
+bands along the north and south edges hold supply straps and pins but no
+cells. The slices are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - supply
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_slice0``
+     - VDD
+     - R0
+     - 40.32, 1,065.96
+     - 1,860.48, 1,924.02
+   * - ``u_slice1``
+     - VDD
+     - MX
+     - 40.32, 11.34
+     - 1,860.48, 869.40
+   * - ``u_slice2``
+     - VDD_SW
+     - R0
+     - 2,009.76, 1,065.96
+     - 3,829.92, 1,924.02
+   * - ``u_slice3``
+     - VDD_SW
+     - MX
+     - 2,009.76, 11.34
+     - 3,829.92, 869.40
+
+The channels between them are the 40.32 um west channel, the centre column
+from x = 1,860.48 to 2,009.76 um, the east strip from x = 3,829.92 um to the
+east edge, and the spine from y = 869.40 to 1,065.96 um.
+
+Pins
+~~~~
+
+All 829 signal pins are on the outline. Pins on the west and east edges are
+0.72 um deep and 0.20 um wide on Metal3 or Metal5, and pins on the north and
+south edges are 0.20 um wide and 0.72 um deep on Metal2. The table gives the
+range of the pin centres along the edge for each interface. The position of
+every single pin is in the LEF of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - pin centres (um)
+     - pins
+   * - ``desc0_valid``, ``desc0_data``
+     - west
+     - Metal3
+     - y 1,021.86 to 1,751.82
+     - 129
+   * - ``desc1_valid``, ``desc1_data``
+     - west
+     - Metal3
+     - y 184.38 to 910.14
+     - 129
+   * - ``desc2_valid``, ``desc2_data``
+     - west, at the spine
+     - Metal3
+     - y 948.78 to 1,064.70
+     - 129
+   * - ``desc3_valid``, ``desc3_data``
+     - west, at the spine
+     - Metal3 (85), Metal5 (44)
+     - y 869.82 to 947.94
+     - 129
+   * - ``verdict0_*``, ``report0_*``
+     - east, at the spine
+     - Metal3 (34), Metal5 (16)
+     - y 1,037.82 to 1,065.54
+     - 50
+   * - ``verdict1_*``, ``report1_*``
+     - east, at the spine
+     - Metal3
+     - y 869.82 to 910.98
+     - 50
+   * - ``verdict2_*``, ``report2_*``
+     - east
+     - Metal3
+     - y 1,320.06 to 1,739.22
+     - 50
+   * - ``verdict3_*``, ``report3_*``
+     - east
+     - Metal3
+     - y 196.98 to 615.30
+     - 50
+   * - ``clk``
+     - north
+     - Metal2
+     - x 1,984.80
+     - 1
+   * - ``pclk``
+     - north
+     - Metal2
+     - x 2,001.12
+     - 1
+   * - ``rst_n``
+     - north
+     - Metal2
+     - x 1,902.24
+     - 1
+   * - ``presetn``
+     - north
+     - Metal2
+     - x 1,868.64
+     - 1
+   * - APB (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``,
+       ``prdata``, ``pready``, ``pslverr``)
+     - north
+     - Metal2
+     - x 1,862.88 to 2,006.88
+     - 85
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south
+     - Metal2
+     - x 1,862.88 to 2,006.88
+     - 24
+
+The pin placer works inside fixed regions, so a later run keeps every
+interface in its region even where single pins move. The descriptors of
+groups 0 and 1 take a window on the west edge centred on their slice's
+descriptor pins. The descriptors of groups 2 and 3 and the verdicts and
+reports of groups 0 and 1 stay within the spine (y = 869.40 to 1,065.96 um).
+The verdicts and reports of groups 2 and 3 stay level with their slice's
+verdict and report pins. The north and south pins stay over the centre
+column, between x = 1,862.48 and 2,007.76 um.
+
+Keep-out and halo
+~~~~~~~~~~~~~~~~~
+
+The block asks no placement halo of the chip, and none was derived or
+checked at chip level, so the chip floorplan sets it. Note that the block's
+rows, cells and pins reach the west and east outline, so the chip's wiring
+to those pins needs room outside the outline.
+
+The chip must keep its TopMetal2 at least 5 um clear of the block
+outline, except for supply shapes that join a block strap or tap of their own
+net. The VSS strap along the south edge is 30 um wide and lies only 0.34 um
+inside the outline (y = 0.34 to 30.34 um). The kit's TM2.bR asks 5 um between
+TopMetal2 lines that run side by side for more than 50 um where one of them
+is wider than 5 um. The block's strap is the wide line, so the rule applies to
+a chip line of any width that runs along the south edge. Along the north edge
+the outermost strap (VSS, y = 1,900.34 to 1,930.34 um) ends 5.02 um inside
+the outline. No check of the block can see the chip's shapes, so the chip's
+DRC must confirm this keep-out.
+
+Inside the block, the slices have no placement halo, because the 40 um west
+channel and east strip have no room for one. A 6 um placement keep-out runs
+along every slice edge that faces the spine or the centre column, to avoid
+the detailed-routing violations that appeared where the spine and column
+logic abutted the slice corners. Each slice keeps its SRAM macros behind a
+20 um halo of its own.
+
+Routing over the block
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block's wiring and grid occupy every layer of the kit, so the chip routes
+no signal across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use in the block
+     - chip over the block
+   * - Metal1
+     - standard-cell supply rails
+     - nothing
+   * - Metal2 to Metal5
+     - signals, and the slices' grid on Metal5
+     - nothing
+   * - TopMetal1
+     - signals of the top, the top's supply straps and trunks, and the
+       slices' supply pins
+     - nothing
+   * - TopMetal2
+     - supply only, the top's straps across the whole die and the taps
+     - supply shapes of the same net, laid on a block strap or tap
+
+TopMetal2 is power only. The straps run east to west across the full width
+of the die (see the table of straps below), so a chip shape of any other net
+that crosses the block on TopMetal2 shorts them. Over slices 2 and 3 a VDD_SW
+strap lies between each VSS and VDD strap, and no VDD shape may touch it.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - feeds
+     - taps
+     - power, *Top route 4*
+     - current at 1.2 V (derived)
+     - current at 1.25 times (derived)
+   * - VDD
+     - top logic, ``u_slice0``, ``u_slice1``
+     - 6
+     - 88.2 mW
+     - 73.5 mA
+     - 91.9 mA
+   * - VDD_SW
+     - ``u_slice2``, ``u_slice3``
+     - 4
+     - 50.5 mW
+     - 42.1 mA
+     - 52.6 mA
+   * - VSS
+     - everything
+     - 6
+     - 138.7 mW
+     - 115.6 mA
+     - 144.5 mA
+
+The power is that of the full-rate, random-bucket workload in all four
+groups, at the typical corner, with each slice counted at the 25.26 mW of the
+slice run (*Slice route 5*). The currents are derived from it at 1.2 V, and
+the IR limit of the specification applies at 1.25 times this power. Both
+supplies are at 1.2 V, so the block needs no level shifter. The board
+switches VDD_SW, and the block contains no switch cell. The power intent of
+the hand-off gives VDD_SW an on state at 1.20 V and an off state, and two
+power states of the block (all on, and VDD_SW off).
+
+Straps and taps
+~~~~~~~~~~~~~~~
+
+The grid below is read from the database of *Top route 4*. The TopMetal2
+straps run east to west. VDD and VSS straps alternate 50 um apart and keep
+20 um between their edges, and each VDD_SW strap keeps 6 um from the straps
+on either side of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centres, y (um)
+     - strap extent, x (um)
+     - width
+   * - VSS
+     - 15.34 + 100 k, k = 0 to 19
+     - 0 to 3,870.24
+     - 30 um
+   * - VDD
+     - 65.34 + 100 k, k = 0 to 18
+     - 0 to 3,870.24
+     - 30 um
+   * - VDD_SW
+     - 40.34 + 100 k, k = 0 to 8 (``u_slice3``) and 11 to 18 (``u_slice2``)
+     - 2,056.14 to 3,835.92
+     - 8 um
+
+The TopMetal1 straps of the top run north to south in the channels. Pairs of
+VDD and VSS straps feed the standard cells of the channels down to Metal1.
+Trunks carry the tap current north and south and are joined to TopMetal2
+only, with no via stack to the layers below. Each VDD trunk spans the die
+from the outermost VDD strap on the south edge to that on the north edge
+(y = 50.34 to 1,880.34 um), each VSS trunk from y = 0.34 to 1,930.34 um, and
+every trunk joins each TopMetal2 strap of its net that it crosses. In both
+strips the pair lies beside the slices and the trunks lie between the pair
+and the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - straps
+     - x (um)
+     - width
+     - nets, west to east
+   * - west strip trunks
+     - 3.00 to 21.00
+     - 8 um
+     - VDD, VSS
+   * - west strip pair
+     - 28.07 to 35.07
+     - 2.5 um
+     - VDD, VSS
+   * - spine pairs, one every 101.12 um, between y = 872.68 and 1,062.68 um
+     - 79.88 to 1,814.92 and 2,049.32 to 3,784.36
+     - 6 um
+     - VDD, VSS
+   * - column pair, west
+     - 1,886.80 to 1,902.80
+     - 6 um
+     - VDD, VSS
+   * - column trunks
+     - 1,912.12 to 1,958.12
+     - 10 um
+     - VDD, VSS, VDD, VSS
+   * - column pair, east
+     - 1,961.44 to 1,977.44
+     - 6 um
+     - VDD, VSS
+   * - east strip join of the VDD_SW straps, between y = 36.34 and
+       1,844.34 um
+     - 3,832.92 to 3,835.92
+     - 3 um
+     - VDD_SW
+   * - east strip pair
+     - 3,837.67 to 3,844.67
+     - 2.5 um
+     - VDD, VSS
+   * - east strip trunks
+     - 3,849.24 to 3,867.24
+     - 8 um
+     - VDD, VSS
+
+Every tap is a supply pin on TopMetal2, 20 um long in x and as high as its
+strap, placed on a strap of its own net. Every tap edge lies on the 10 nm
+grid. The current of each tap was read from the sign-off IR solution of *Top
+route 4* at the workload's power. It is the sum of the currents in the
+segments of the solution that join a node inside the tap to a node outside
+it, on the strap or through a via to a trunk below. The taps of each net add
+up to the net's current in the table above. The currents at 1.25 times the
+power are derived from them by scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - tap centre, x, y (um)
+     - tap size (um)
+     - current, *Top route 4*
+     - current at 1.25 times (derived)
+   * - VDD
+     - 645.17, 65.34
+     - 20 x 30
+     - 17.3 mA
+     - 21.6 mA
+   * - VDD
+     - 1,935.12, 65.34
+     - 20 x 30
+     - 15.8 mA
+     - 19.8 mA
+   * - VDD
+     - 3,225.07, 65.34
+     - 20 x 30
+     - 1.9 mA
+     - 2.4 mA
+   * - VDD
+     - 645.17, 1,865.34
+     - 20 x 30
+     - 17.6 mA
+     - 22.0 mA
+   * - VDD
+     - 1,935.12, 1,865.34
+     - 20 x 30
+     - 19.0 mA
+     - 23.7 mA
+   * - VDD
+     - 3,225.07, 1,865.34
+     - 20 x 30
+     - 1.9 mA
+     - 2.4 mA
+   * - VSS
+     - 645.17, 15.34
+     - 20 x 30
+     - 16.3 mA
+     - 20.3 mA
+   * - VSS
+     - 1,935.12, 15.34
+     - 20 x 30
+     - 24.7 mA
+     - 30.8 mA
+   * - VSS
+     - 3,225.07, 15.34
+     - 20 x 30
+     - 15.8 mA
+     - 19.8 mA
+   * - VSS
+     - 645.17, 1,915.34
+     - 20 x 30
+     - 17.7 mA
+     - 22.1 mA
+   * - VSS
+     - 1,935.12, 1,915.34
+     - 20 x 30
+     - 24.4 mA
+     - 30.5 mA
+   * - VSS
+     - 3,225.07, 1,915.34
+     - 20 x 30
+     - 16.8 mA
+     - 21.0 mA
+   * - VDD_SW
+     - 2,464.80, 1,540.34
+     - 20 x 8
+     - 10.5 mA
+     - 13.1 mA
+   * - VDD_SW
+     - 3,374.88, 1,540.34
+     - 20 x 8
+     - 10.5 mA
+     - 13.1 mA
+   * - VDD_SW
+     - 2,464.80, 440.34
+     - 20 x 8
+     - 10.5 mA
+     - 13.2 mA
+   * - VDD_SW
+     - 3,374.88, 440.34
+     - 20 x 8
+     - 10.6 mA
+     - 13.3 mA
+
+The split is uneven. The VDD taps at x = 3,225.07 um carry about 2 mA,
+because the east half is on VDD_SW and VDD there feeds only the top logic of
+the spine and the east strip. The two centre VSS taps carry the most. Size
+the chip's connection to each tap for its own current, not for an equal
+share.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drop is solved with an ideal supply at every tap, so the drop of the
+chip's grid up to the taps comes on top of it. The specification allows 2%
+per rail at 1.25 times the workload's power, which is 1.6% at the workload's
+power. Of
+this, 0.7% is the block's share, 0.7% the slice's and 0.2% is held for what
+the two runs model apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block, *Top route 3*
+     - block, *Top route 4*
+     - block and slice summed, *Top route 4*
+     - summed, at 1.25 times (derived)
+   * - VSS
+     - 1.19% (14.3 mV)
+     - 0.464% (5.57 mV)
+     - 0.521%
+     - 0.651%
+   * - VDD
+     - 0.86% (10.3 mV)
+     - 0.357% (4.28 mV)
+     - 0.411%
+     - 0.514%
+   * - VDD_SW
+     - 0.07% (0.89 mV)
+     - 0.118% (1.41 mV)
+     - 0.172%
+     - 0.215%
+
+*Top route 3* had 14 um TopMetal2 straps and no trunks, and its VSS and VDD
+drops missed the block's share. With the grid of *Top route 4* every rail is
+within the share, and the sum of both levels is within 1.6%. The slice's own
+drop is 0.057% on VSS and 0.054% on VDD (*Slice route 5*). The slice sits on
+VDD as slices 0 and 1 and on VDD_SW as slices 2 and 3, so its VDD drop adds
+to both. The sums were formed by the project's IR script (``make ir-sum``),
+and the figures at 1.25 times the power are the sums scaled, because a static
+drop is linear in the current.
+
+The worst points lie in the spine, farthest from the north and south taps
+(VSS 5.57 mV at (2,912.4, 1,054.6) um, VDD 4.28 mV at (117.8, 1,006.0) um),
+and on VDD_SW at the supply pin of ``u_slice2``. The VDD_SW drop rose from
+*Top route 3* because its straps narrowed from 14 to 8 um to keep TM2.bR
+beside the 30 um VDD and VSS straps.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - frequency
+     - insertion delay slow / typical / fast, *Top route 4*
+     - register arrivals slow / fast, *Top route 4*
+   * - core clock
+     - ``clk``
+     - 120 MHz (8.333 ns)
+     - 2.992 / 1.904 / 1.314 ns
+     - 2.771 to 3.287 ns / 1.217 to 1.459 ns
+   * - APB clock, asynchronous to ``clk``
+     - ``pclk``
+     - 50 MHz (20 ns)
+     - 0.575 / 0.364 / 0.242 ns
+     - 0.563 to 0.585 ns / 0.231 to 0.252 ns
+   * - scan shift clock
+     - ``clk`` and ``pclk``
+     - 20 MHz (50 ns)
+     - as above
+     - as above
+
+The insertion delay is the mean clock arrival at the block's own registers,
+midway between early and late, as the sign-off measures it. The corners are
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
+register arrivals are the earliest and latest clock pin of the top's own
+registers, from the project's clock-tree check (the script of ``make
+clock-tree``) on the database of *Top route 4* with its sign-off SPEF. At the
+slow corner the sign-off measured a clock skew of 0.516 ns among the top's
+registers and a port skew of 0.284 ns among the registers on port paths
+(*Top route 4*).
+
+Every port budget below counts from that mean arrival. Balance the chip's
+tree so that ``clk`` reaches the block's ``clk`` pin earlier than the
+registers of the classifier and the queue manager by the block's insertion
+delay, at each corner, and treat ``pclk`` and the APB master alike. The
+budgets have no separate allowance for chip skew. Any skew that the chip's
+tree leaves between its own registers and the block's mean arrival is taken
+out of the outside delay for setup, and must be covered by the outside
+path's own minimum delay for hold.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budget is the part of the path outside the block, with 0.25 ns setup
+and 0.05 ns hold uncertainty and 5% OCV. Every input is driven by
+``sg13g2_buf_4`` and every output sees 20 fF in the block's timing. The
+minimum outside delay is 0 ns everywhere, so an input may change from the
+mean clock arrival on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` and ``func_sw_off``, max
+     - ``shift``, max
+   * - ``desc{g}_valid``, ``desc{g}_data``, inputs
+     - ``clk``
+     - 3.3 ns
+     - 10 ns
+   * - ``report{g}_valid``, ``report{g}_data``, inputs
+     - ``clk``
+     - 4.2 ns
+     - 10 ns
+   * - ``verdict{g}_valid``, ``verdict{g}_data``, outputs
+     - ``clk``
+     - 4.2 ns
+     - 10 ns
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, inputs
+     - ``pclk``
+     - 9.0 ns (45%)
+     - 10 ns
+   * - ``prdata``, ``pready``, ``pslverr``, outputs
+     - ``pclk``
+     - 9.0 ns (45%)
+     - 10 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - ``clk``
+     - 2.0 ns
+     - 10 ns
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - ``pclk``
+     - 2.0 ns
+     - 10 ns
+   * - ``rst_n``, ``presetn``
+     - asynchronous
+     - none outside
+     - none outside
+
+In ``func`` and ``func_sw_off``, ``scan_en`` and ``scan_mode`` are held at 0,
+and in ``shift`` both are 1 and both clock ports carry the 50 ns shift clock.
+``func_sw_off`` also holds ``ISO_EN`` at 1, so the outputs of groups 2 and 3
+are constant 0. The resets are bounded only inside the block, by one
+``clk`` period (50 ns in ``shift``) from the pin to every synchronizer.
+
+APB clock crossing
+~~~~~~~~~~~~~~~~~~
+
+``pclk`` and ``clk`` need no relation of frequency or phase. The whole
+crossing is inside the APB slave of the block, and only the APB handshake
+and the resets cross. The request and acknowledge toggles and the link-up
+level of the core half each pass a two-flop synchronizer. The request
+(direction, address and write data) and the response (error and read data)
+are held by their source from the toggle that announces them until the next
+transfer. Both resets are asserted asynchronously and released through a
+synchronizer in each domain. The SDC of each mode bounds every crossing path
+to one period of the destination clock (8.333 ns into ``clk`` and 20 ns into
+``pclk``) without clock latency, and excludes hold between the two clocks.
+When you time the block flat on the chip, take these exceptions from the
+hand-off SDC.
+
+Timing results
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow, *Top route 4*
+     - setup fast, *Top route 4*
+     - hold slow, *Top route 4*
+     - hold fast, *Top route 4*
+   * - ``func``
+     - +0.504 ns
+     - +2.766 ns
+     - +0.173 ns
+     - +0.079 ns
+   * - ``func_sw_off``
+     - +0.739 ns
+     - +2.766 ns
+     - +0.173 ns
+     - +0.079 ns
+   * - ``shift``
+     - +34.943 ns
+     - +37.921 ns
+     - +0.173 ns
+     - +0.079 ns
+   * - ``func`` and ``func_sw_off``, flat with both levels' SPEF (``make
+       flat-timing``)
+     - +0.197 ns
+     - +2.734 ns
+     - +0.101 ns
+     - +0.036 ns
+
+The sign-off times the block with the slices as their Liberty views. The
+flat run times the netlists of both levels together, with the slice of *Slice
+route 5*, and passes in every mode at both corners. It reads the kit's
+standard-cell Liberty, which times cells about 2% slower than the copy that
+the sign-off reads. That difference made
+the flat run of *Top route 3* miss setup by 0.083 ns on one path inside the
+top, so the block's ECO of *Top route 4* sizes the slow stages to a setup
+margin of 0.3 ns.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n``, active low
+     - the core domain (stream pipelines, counters, time count, update
+       sequencer, registers, all four slices and the core half of the APB
+       handshake)
+     - 60 ns (3 ``pclk`` or 8 ``clk`` periods)
+   * - ``presetn``, active low
+     - the APB slave, and leaves traffic, registers and counters untouched
+     - 60 ns (3 ``pclk`` or 8 ``clk`` periods)
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own clock inside the block, so the chip may release them at any
+time. The minimum length holds for each reset alone and for both together,
+and it lets both flops of every ``pclk`` synchronizer sample the asserted
+reset. While ``rst_n`` is asserted, descriptors and reports are ignored and
+APB accesses end with ``pslverr``. After the later of the two resets ends,
+accesses end with ``pslverr`` for at most 4 ``pclk`` cycles. After ``rst_n``
+every slice sweeps its memories for 512 cycles and is ready when its bit in
+``STATUS`` is 1. The outcome of a reset during a transfer is given in
+*Gyumri-AQM interface*, section "Ordering and shared resources".
+
+Note that ``ISO_EN`` is 1 after every core reset, so slices 2 and 3 stay
+isolated and held in reset, with VDD_SW on or off, until software clears it.
+
+Switching slices 2 and 3
+------------------------
+
+The registers used here are in the APB map of *Gyumri-AQM interface*,
+section "Register map".
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - bits used here
+   * - 0x0004
+     - ``CONTROL``
+     - bit 0 ``ISO_EN``, reset 1
+   * - 0x0008
+     - ``STATUS``
+     - bits 2 and 3 slice ready, bits 6 and 7 slice held
+   * - 0x0018
+     - ``CNT_CLEAR``
+     - bits 2 and 3 clear the counters of groups 2 and 3
+   * - 0x1000 + 0x800 g + 8 f + 4 h
+     - flow table of group g
+     - half h of the entry of flow f
+
+While ``ISO_EN`` is 1, every output of slices 2 and 3 is clamped to 0 by AND
+gates on the always-on supply, and the reset of both slices is held. The
+clamps and the reset are asserted straight from the register, and only the
+release of the reset passes a synchronizer. In ``scan_mode`` ``ISO_EN`` does
+neither.
+
+To turn VDD_SW off:
+
+1. Stop the descriptors and reports of groups 2 and 3, and wait at least 12
+   ``clk`` cycles, because a descriptor that is still in the block when its
+   slice is held gets no verdict.
+2. Write ``CONTROL`` with ``ISO_EN`` = 1 and wait for the transfer to end.
+   The clamps are then on and both slices are held in reset.
+3. Let the board drop VDD_SW.
+
+To turn VDD_SW on:
+
+1. Let the board raise VDD_SW, and wait until the board reports it stable.
+   The block has no power-good input, and ``ISO_EN`` keeps the clamps on and
+   the resets held until then.
+2. Write ``CONTROL`` with ``ISO_EN`` = 0. The slice resets are released
+   through their synchronizers, and each slice starts its 512-cycle sweep.
+   The top delivers the current values of ``GAINS``, ``SHIFTS``,
+   ``SLICE_CONTROL`` and ``SEED`` to both slices by itself.
+3. Poll ``STATUS`` until bits 2 and 3 are 1.
+
+What software must do after slices 2 and 3 return:
+
+* Write every flow's entry (256 flows, both halves) in the flow tables of
+  groups 2 and 3 before the groups carry traffic. The flow table is not
+  reset, and its contents were lost with VDD_SW. It can be written as soon
+  as ``ISO_EN`` is 0, also during the sweep.
+* Send traffic only once both ready bits are 1. Until then descriptors get a
+  plain verdict.
+* Clear the counters of groups 2 and 3 through ``CNT_CLEAR`` if they should
+  count from the return. They are in the top and keep their values while the
+  slices are off.
+
+The broadcast registers need no new write, and the PI state of every flow
+restarts from a probability of 0 after the sweep. Accesses to the flow
+tables and slice registers of a held slice end at once with ``pslverr``.
+
+Scan
+----
+
+Every flop is a scan flop. The block has 11 chains, and each chain runs in
+one clock and on one supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - flops, *Top route 3*
+     - clock
+     - supply
+     - ``scan_in`` x (um)
+     - ``scan_out`` x (um)
+   * - 0
+     - 1,090 (``u_slice0``)
+     - ``clk``
+     - VDD
+     - 1,871.52
+     - 1,869.60
+   * - 1
+     - 1,090 (``u_slice0``)
+     - ``clk``
+     - VDD
+     - 1,863.84
+     - 1,867.68
+   * - 2
+     - 1,090 (``u_slice1``)
+     - ``clk``
+     - VDD
+     - 1,868.64
+     - 1,866.72
+   * - 3
+     - 1,090 (``u_slice1``)
+     - ``clk``
+     - VDD
+     - 1,864.80
+     - 1,870.56
+   * - 4
+     - 1,090 (``u_slice2``)
+     - ``clk``
+     - VDD_SW
+     - 1,998.24
+     - 2,003.04
+   * - 5
+     - 1,090 (``u_slice2``)
+     - ``clk``
+     - VDD_SW
+     - 2,006.88
+     - 2,002.08
+   * - 6
+     - 1,090 (``u_slice3``)
+     - ``clk``
+     - VDD_SW
+     - 2,005.92
+     - 2,001.12
+   * - 7
+     - 1,090 (``u_slice3``)
+     - ``clk``
+     - VDD_SW
+     - 2,004.96
+     - 2,000.16
+   * - 8
+     - 1,289 (top)
+     - ``clk``
+     - VDD
+     - 1,862.88
+     - 1,954.08
+   * - 9
+     - 1,289 (top)
+     - ``clk``
+     - VDD
+     - 1,932.00
+     - 1,999.20
+   * - 10
+     - 141 (top, APB slave)
+     - ``pclk``
+     - VDD
+     - 1,865.76
+     - 2,004.00
+
+``scan_en`` (x = 1,872.48 um) and ``scan_mode`` (x = 1,873.44 um) are on the
+south edge beside the chain ports. The lengths are those that the scan shift
+simulation traced on the final netlist of *Top route 3* (``make scan-top``),
+which shifted all 11 chains with a flush and a random pattern and passed.
+
+No chain crosses a rail. Chains 0 to 7 hold exactly the 1,090 flops of one
+slice chain each, and chains 8 to 10 hold only flops of the top, which is on
+VDD. The ports of chains 4 to 7 reach slices 2 and 3 through the top, and
+their scan outputs pass the isolation AND gates, which are open in
+``scan_mode``.
+
+For shift, hold ``scan_mode`` at 1 for the whole test and ``scan_en`` at 1
+during shift, and drive the shift clock on both ``clk`` and ``pclk``. The
+tester's timing is that of the ``shift`` column of the port budgets. In
+``scan_mode`` the reset synchronizers are bypassed, so the tester
+drives the resets directly and holds them released during shift, and the
+clock gates pass the clock while ``scan_en`` is 1. VDD_SW must be on for the
+whole test, also on two-group nodes, and ``ISO_EN`` can stay at its reset
+value.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``,
+with a folder for each level (``aqm_top/`` and ``aqm_slice/``), from the
+databases and sign-off runs of the last ``make signoff``. Before it writes
+anything it checks that every database, GDS, view and constraint file that it
+hands off is the file that the sign-off run of its level read, that the block
+was signed off on the slice GDS that it hands off, and that both levels were
+signed off at the same corners. The corners are ``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the modes ``func``,
+``func_sw_off`` and ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``aqm_top/``
+     - contents
+   * - ``aqm_top.gds``
+     - the layout of the block with its four slices and the kit's cells,
+       checked to hold the slice GDS as signed off
+   * - ``aqm_top.lef``
+     - the abstract, with every signal pin, the 16 supply taps on TopMetal2
+       and obstructions on every layer from Metal1 to TopMetal2
+   * - ``aqm_top_<corner>.lib``
+     - the timing model of the block's ports at each corner, written in
+       ``func`` mode
+   * - ``aqm_top.v``
+     - the netlist without supply pins and without fill and decoupling cells,
+       for flat timing and simulation
+   * - ``aqm_top.pg.v``
+     - the netlist with supply pins and every cell, for LVS and power-aware
+       simulation
+   * - ``aqm_top_<corner>.spef``
+     - the sign-off extraction
+   * - ``aqm_top_<mode>.sdc``
+     - the constraints of each mode as the sign-off reads them, with the
+       sourced files of the project written in
+   * - ``aqm_top_<mode>_<corner>.sdc``
+     - the constraints of each mode as the sign-off resolved them at each
+       corner, with capacitance in pF
+   * - ``aqm_top.upf``
+     - the power domains, supply states and isolation of slices 2 and 3
+   * - ``ir/<rail>.log``, ``ir/<rail>.voltage.csv``
+     - the sign-off IR report and the voltage at every supply pin, for VDD,
+       VDD_SW and VSS
+
+``aqm_slice/`` holds the same views of the slice, except the UPF. Its LEF and
+Liberty files are the views that the block was built and signed off on, and
+its IR results cover VDD and VSS. Beside the two folders, ``ir_drop.txt``
+gives the drop of each level and the sum of both levels for each rail, at
+the workload's power and at 1.25 times it. ``MANIFEST.csv`` lists every file
+with its size, SHA-256, commit, sign-off run, the verdict of that run and the
+file or database that it came from. Every file except the GDS, the IR
+results and the manifest begins with a comment line that names the commit,
+the origin and the sign-off run.
+
+The block models carry no on-chip variation derate and leave out the port
+loads and driving cells of the SDC, so your timer applies those of the chip.
+Time the block with the files named by mode and corner. The files named by
+mode alone still source a constraint file of the sign-off tool that is not
+handed off.
+
+Once the views are written, ``make handoff`` reads each level back from its
+hand-off files alone and times it in every mode at every corner (18
+sessions), and each slack must equal the sign-off slack within 1 ps. It then
+writes the manifest, and fails if a sign-off report changed in the meantime.
+Two more targets check the views against the layout:
+
+* ``make handoff-check-lib`` compares every interface arc of the block
+  models (3,196 at each corner) with the port timing of the block on the
+  hand-off database, sign-off SPEF and ``func`` constraints, within 10 ps.
+* ``make handoff-check-lef`` matches every pin shape of both abstracts with a
+  labelled pin shape of the GDS within 5 nm.
+
+Each has a ``-bad`` target, with a setup arc shifted by 25 ps or a pin moved
+by 10 nm, that must fail. To rebuild the views from a clean checkout, run::
+
+   make signoff
+   make handoff
+   make handoff-check-lib handoff-check-lef
+
+``make signoff`` rebuilds both levels to GDS, ECOs included, runs the
+sign-off of the slice and of the block and then the project's own checks. It
+takes hours. ``make handoff`` then writes the views from the databases that
+it built.
+
+The views have not been written from *Top route 4*. On the hand-off of *Top
+route 3* the read-back matched sign-off in all 18 sessions, the model check
+passed at all three corners, and the abstract check matched all 845 pin
+shapes of the block and all 369 of the slice. The clock-to-output arcs of the
+models differ from the block's timing by up to 4.2 ps at a 20 fF load,
+because the model adds the load at its driver while the timer sees it behind
+the port wire. Both checks failed on their bad inputs.
+
+Open items and what was not checked
+-----------------------------------
+
+The sign-off of the block in *Top route 4* passed 28 checks, DRC and LVS
+among them, and read SIGNOFF FAIL. It failed ``levels`` and ``record``. Its
+``ir`` check failed only because ``signoff/pending`` still listed the block's
+IR drop, which the new grid now meets. That row has been removed, and
+``signoff/pending`` is empty. The slice reads SIGNOFF PASS (*Slice route 5*)
+on the RTL from before the scrubber change in the bucket wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - failure
+     - run
+   * - ``levels``
+     - The slice RTL changed after the slice views that the block was built on
+       (the scrubber change in ``aqm_sram_2p_ctrl.sv`` and
+       ``aqm_sram_2p_512x32.sv``), so the slice's sign-off no longer covers
+       it.
+     - *Top route 4*
+   * - ``record``
+     - The figures differ from those recorded for *Top route 3* (setup slack
+       0.504 ns against 0.079 ns, 6,186 excepted endpoints against 6,188).
+     - *Top route 4*
+
+The closing run (``make signoff`` from a clean checkout) lays out and signs
+off both levels on the changed RTL and records its figures, which will
+replace those of *Slice route 5* and *Top route 4* on this page. The change
+removes 14 word-level cells from the slice and leaves its outline as it is (see
+*Gyumri-AQM specification*, "RTL freeze").
+
+The following was not checked:
+
+* The block in its chip context. No chip-level placement, DRC, LVS or
+  timing has been run with these views, and the TopMetal2 keep-out along the
+  outline is left to the chip's DRC.
+* The hand-off views of *Top route 4*. ``make handoff`` and its checks of the
+  models and abstracts ran on the hand-off of *Top route 3* only (see
+  "Hand-off views").
+* Current density in the straps, vias and taps. The sign-off does not judge
+  it, and no check of the project covers it. The review of the grid
+  (*Gyumri-AQM design review*, DR-18) sets the heaviest strap, trunk and via
+  currents of the IR solution of *Top route 4* against the kit's current
+  limits and finds each margin above 25 times at 1.25 times the power.
+* IR drop at 1.25 times the power by a solver run, and dynamic IR drop. The
+  figures at 1.25 times are derived by scaling.
+* The power intent by a sign-off tool. No tool here reads the supply ports,
+  supply nets, port states or power state table of the UPF. The project's
+  own checks cover the clamps in the netlist and in the placed and final
+  databases, VDD_SW reaching only slices 2 and 3 in the GDS, and a four-state
+  simulation with slices 2 and 3 unknown. Leakage with VDD_SW off and the
+  VDD_SW ramp were not checked.
+* Scan beyond shift. No mode times capture (``scan_mode`` 1 with
+  ``scan_en`` 0), and no test patterns have been generated.
