@@ -57,6 +57,7 @@ FORCE:
 
 -include flow/aqm_slice/stages.mk
 -include flow/aqm_top/stages.mk
+-include flow/aqm_top/eco2.mk
 -include flow/checks.mk
 -include flow/layout_checks.mk
 -include flow/signoff_checks.mk

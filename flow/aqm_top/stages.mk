@@ -86,7 +86,7 @@ TOP_THREADS ?= 8
 top-eco: $(TOP_ECO)/6_final.odb
 
 # The ECO is redone when its script or settings change in content
-TOP_ECO_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_top/clock_leaf_eco.tcl flow/aqm_top/stages.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
+TOP_ECO_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_top/stages.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
 $(TOP_STAMPS)/eco.digest: FORCE
 	@scripts/stage_stamp.sh check $@ $(TOP_ECO_INPUTS) || scripts/stage_stamp.sh write $@ $(TOP_ECO_INPUTS)
 
@@ -102,11 +102,6 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.digest
 	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=size ECO_SETUP_MARGIN=0.3 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/common/eco_timing.tcl
 	test -s $(TOP_ECO)/6_1_fill.odb
-	CLOCK_ECO_DB=$(TOP_ECO)/6_1_fill.odb CLOCK_ECO_OUT=$(TOP_ECO)/6_1_clock.odb CLOCK_ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco \
-	  CLOCK_ECO_SPEF=$(TOP_ECO_SIGNOFF)/parasitics/typ_1p20V_25C.spef CLOCK_ECO_SDC=constraints/aqm_top_func.sdc CLOCK_ECO_SLEW_PS=150 \
-	  CLOCK_ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib FASTROUTE_TCL=flow/aqm_top/fastroute.tcl \
-	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 openroad -no_init -threads $(TOP_THREADS) -exit flow/aqm_top/clock_leaf_eco.tcl
-	mv $(TOP_ECO)/6_1_clock.odb $(TOP_ECO)/6_1_fill.odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_final.sdc
