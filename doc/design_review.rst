@@ -267,7 +267,10 @@ from sign-off, and 0.37% on the new one.
        0.41 mA/um against 16 mA/um. A trunk carries 0.40 mA/um against
        15 mA/um, and 0.054 mA in each of the 75 cuts at a strap against
        10 mA. Every margin exceeds 25 times at 1.25 times the power.
-     - Sign-off IR and current of *Top route 4*.
+     - The review's calculation. No check of the project or of sign-off
+       compares currents with the density limits; the tap currents that the
+       sign-off IR solution of *Top route 4* gives are in *Gyumri-AQM
+       integration notes*.
    * - DR-19
      - First-order VSS drop from an outer south tap along the edge strap,
        across the slice row and along the spine.
@@ -276,7 +279,8 @@ from sign-off, and 0.37% on the new one.
        edge strap now overlaps the slice pins, which the 14 um strap missed
        by 0.12 um, and that join removes the old bottleneck of 17 um of
        channel TopMetal1 beside the taps.
-     - Sign-off IR of *Top route 4* and ``make ir-sum``.
+     - Sign-off IR of *Top route 4* and of the *Closing run*, and ``make
+       ir-sum``.
    * - DR-20
      - VDD_SW with its four taps after the straps are narrowed to 8 um. Each
        tap carries 10.5 mA.
@@ -284,14 +288,14 @@ from sign-off, and 0.37% on the new one.
      - 455 um of 8 um strap from a tap to the slice edge measures 0.82 ohm,
        which gives 2.2 mV (0.18%) with the load taken off evenly. The 0.7%
        share holds.
-     - Sign-off IR of *Top route 4*.
+     - Sign-off IR of *Top route 4* and of the *Closing run*.
    * - DR-21
      - TopMetal2 lines wider than 5 um side by side for over 50 um (TM2.bR).
      - passes
      - VDD and VSS straps keep 20 um apart, and each VDD_SW strap keeps
        6.00 um from the straps on either side. A VDD_SW strap over 10 um wide
        would fail.
-     - ``make layout-tm2`` on the GDS of *Top route 4*.
+     - ``make layout-tm2`` on the GDS of the *Closing run*.
    * - DR-22
      - The south edge VSS strap (y 0.34 to 30.34 um) lies 0.34 um inside the
        outline, so a wide chip TopMetal2 line along the south edge could come
@@ -327,11 +331,12 @@ from sign-off, and 0.37% on the new one.
      - No new shape touches a VDD_SW shape. The join keeps 3.00 um from the
        moved strip pair, and the VDD crossings over slices 2 and 3 carry no
        via.
-     - Sign-off LVS and ``make layout-vddsw`` on *Top route 4*.
+     - Sign-off LVS of *Top route 4* and of the *Closing run*, and ``make
+       layout-vddsw`` on the GDS of the *Closing run*.
    * - DR-26
      - TopMetal1 spacing of the wide trunks, 2.00 um apart and 3.32 um from
        the column and strip pairs.
      - passes
      - Above the 1.64 um minimum. The kit's rules for wide TopMetal1 lines
        are left to the kit's DRC deck.
-     - Sign-off DRC of *Top route 4*.
+     - Sign-off DRC of *Top route 4* and of the *Closing run*.

@@ -15,22 +15,24 @@ The function of every port and register is given in *Gyumri-AQM interface*,
 and the floorplan, clocking and power intent are derived in *Gyumri-AQM
 specification*. This page gives what you need to place, supply, clock, reset
 and test the block on the chip. Every figure names the run that gave it. The
-block figures are those of *Top route 4*, the first run with the power grid
-that the specification describes, built on the slice of *Slice route 5*. The
-block is not signed off yet (see "Open items"). The closing run lays out and
-signs off both levels again on the slice RTL as changed after *Top route 4*,
-and its figures will replace those on this page.
+block and slice figures are those of the *Closing run*, which built both
+levels from a clean checkout with ``make signoff`` on the slice RTL as changed
+after *Top route 4*, followed by ECO round 2 of the block. Both levels are
+signed off in that run. The slice reads SIGNOFF PASS with 29 checks, also
+with ``--release``, and the block reads SIGNOFF PASS with 29 checks, run with
+``--record``. The power grid is that of *Top route 4*, the first run with the
+grid that the specification describes.
 
 Outline and placement
 ---------------------
 
-The outline, the placement of the slices and the pin positions below are
-read from the routed database of *Top route 4*, and every pin lies where it
-lay in *Top route 3*. The outline is a rectangle from (0, 0) to (3,870.24,
-1,935.36) um, on the kit's 0.48 x 3.78 um standard-cell site. Standard-cell
-rows run over the full width from y = 11.34 to 1,924.02 um, so the 11.34 um
-bands along the north and south edges hold supply straps and pins but no
-cells. The slices are placed as follows.
+The outline, the placement of the slices and the pin positions below are read
+from the signed-off database of the *Closing run* (ECO round 2), and every pin
+lies where it lay in *Top route 3* and *Top route 4*. The outline is a
+rectangle from (0, 0) to (3,870.24, 1,935.36) um, on the kit's 0.48 x 3.78 um
+standard-cell site. Standard-cell rows run over the full width from y = 11.34
+to 1,924.02 um, so the 11.34 um bands along the north and south edges hold
+supply straps and pins but no cells. The slices are placed as follows.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +231,7 @@ Supplies
    * - net
      - feeds
      - taps
-     - power, *Top route 4*
+     - power, *Closing run*
      - current at 1.2 V (derived)
      - current at 1.25 times (derived)
    * - VDD
@@ -241,19 +243,19 @@ Supplies
    * - VDD_SW
      - ``u_slice2``, ``u_slice3``
      - 4
-     - 50.5 mW
-     - 42.1 mA
-     - 52.6 mA
+     - 50.3 mW
+     - 41.9 mA
+     - 52.4 mA
    * - VSS
      - everything
      - 6
-     - 138.7 mW
-     - 115.6 mA
-     - 144.5 mA
+     - 138.0 mW
+     - 115.0 mA
+     - 143.8 mA
 
 The power is that of the full-rate, random-bucket workload in all four
-groups, at the typical corner, with each slice counted at the 25.26 mW of the
-slice run (*Slice route 5*). The currents are derived from it at 1.2 V, and
+groups, at the typical corner, with each slice counted at the 25.14 mW of the
+slice run (*Closing run*). The currents are derived from it at 1.2 V, and
 the IR limit of the specification applies at 1.25 times this power. Both
 supplies are at 1.2 V, so the block needs no level shifter. The board
 switches VDD_SW, and the block contains no switch cell. The power intent of
@@ -263,10 +265,10 @@ power states of the block (all on, and VDD_SW off).
 Straps and taps
 ~~~~~~~~~~~~~~~
 
-The grid below is read from the database of *Top route 4*. The TopMetal2
-straps run east to west. VDD and VSS straps alternate 50 um apart and keep
-20 um between their edges, and each VDD_SW strap keeps 6 um from the straps
-on either side of it.
+The grid below is that of the signed-off database of the *Closing run*,
+unchanged from *Top route 4*. The TopMetal2 straps run east to west. VDD and
+VSS straps alternate 50 um apart and keep 20 um between their edges, and each
+VDD_SW strap keeps 6 um from the straps on either side of it.
 
 .. list-table::
    :header-rows: 1
@@ -345,12 +347,12 @@ and the outline.
 
 Every tap is a supply pin on TopMetal2, 20 um long in x and as high as its
 strap, placed on a strap of its own net. Every tap edge lies on the 10 nm
-grid. The current of each tap was read from the sign-off IR solution of *Top
-route 4* at the workload's power. It is the sum of the currents in the
-segments of the solution that join a node inside the tap to a node outside
+grid. The current of each tap was read from the block's sign-off IR solution
+of the *Closing run* at the workload's power. It is the sum of the currents in
+the segments of the solution that join a node inside the tap to a node outside
 it, on the strap or through a via to a trunk below. The taps of each net add
-up to the net's current in the table above. The currents at 1.25 times the
-power are derived from them by scaling.
+up to the net's current in the table above within 0.5 mA. The currents at 1.25
+times the power are derived from them by scaling.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +360,7 @@ power are derived from them by scaling.
    * - net
      - tap centre, x, y (um)
      - tap size (um)
-     - current, *Top route 4*
+     - current, *Closing run*
      - current at 1.25 times (derived)
    * - VDD
      - 645.17, 65.34
@@ -388,17 +390,17 @@ power are derived from them by scaling.
    * - VDD
      - 3,225.07, 1,865.34
      - 20 x 30
-     - 1.9 mA
+     - 2.0 mA
      - 2.4 mA
    * - VSS
      - 645.17, 15.34
      - 20 x 30
-     - 16.3 mA
+     - 16.2 mA
      - 20.3 mA
    * - VSS
      - 1,935.12, 15.34
      - 20 x 30
-     - 24.7 mA
+     - 24.6 mA
      - 30.8 mA
    * - VSS
      - 3,225.07, 15.34
@@ -408,13 +410,13 @@ power are derived from them by scaling.
    * - VSS
      - 645.17, 1,915.34
      - 20 x 30
-     - 17.7 mA
-     - 22.1 mA
+     - 17.6 mA
+     - 22.0 mA
    * - VSS
      - 1,935.12, 1,915.34
      - 20 x 30
-     - 24.4 mA
-     - 30.5 mA
+     - 24.3 mA
+     - 30.4 mA
    * - VSS
      - 3,225.07, 1,915.34
      - 20 x 30
@@ -423,8 +425,8 @@ power are derived from them by scaling.
    * - VDD_SW
      - 2,464.80, 1,540.34
      - 20 x 8
-     - 10.5 mA
-     - 13.1 mA
+     - 10.4 mA
+     - 13.0 mA
    * - VDD_SW
      - 3,374.88, 1,540.34
      - 20 x 8
@@ -434,12 +436,12 @@ power are derived from them by scaling.
      - 2,464.80, 440.34
      - 20 x 8
      - 10.5 mA
-     - 13.2 mA
+     - 13.1 mA
    * - VDD_SW
      - 3,374.88, 440.34
      - 20 x 8
      - 10.6 mA
-     - 13.3 mA
+     - 13.2 mA
 
 The split is uneven. The VDD taps at x = 3,225.07 um carry about 2 mA,
 because the east half is on VDD_SW and VDD there feeds only the top logic of
@@ -462,36 +464,36 @@ the two runs model apart.
 
    * - rail
      - block, *Top route 3*
-     - block, *Top route 4*
-     - block and slice summed, *Top route 4*
+     - block, *Closing run*
+     - block and slice summed, *Closing run*
      - summed, at 1.25 times (derived)
    * - VSS
      - 1.19% (14.3 mV)
-     - 0.464% (5.57 mV)
-     - 0.521%
-     - 0.651%
+     - 0.493% (5.92 mV)
+     - 0.545%
+     - 0.681%
    * - VDD
      - 0.86% (10.3 mV)
-     - 0.357% (4.28 mV)
-     - 0.411%
-     - 0.514%
+     - 0.374% (4.49 mV)
+     - 0.438%
+     - 0.548%
    * - VDD_SW
      - 0.07% (0.89 mV)
-     - 0.118% (1.41 mV)
-     - 0.172%
-     - 0.215%
+     - 0.117% (1.40 mV)
+     - 0.181%
+     - 0.226%
 
 *Top route 3* had 14 um TopMetal2 straps and no trunks, and its VSS and VDD
-drops missed the block's share. With the grid of *Top route 4* every rail is
-within the share, and the sum of both levels is within 1.6%. The slice's own
-drop is 0.057% on VSS and 0.054% on VDD (*Slice route 5*). The slice sits on
-VDD as slices 0 and 1 and on VDD_SW as slices 2 and 3, so its VDD drop adds
-to both. The sums were formed by the project's IR script (``make ir-sum``),
-and the figures at 1.25 times the power are the sums scaled, because a static
-drop is linear in the current.
+drops missed the block's share. With the grid of *Top route 4* every rail of
+the *Closing run* is within the share, and the sum of both levels is within
+1.6%. The slice's own drop is 0.052% on VSS and 0.064% on VDD (*Closing run*).
+The slice sits on VDD as slices 0 and 1 and on VDD_SW as slices 2 and 3, so
+its VDD drop adds to both. The sums were formed by the project's IR script
+(``make ir-sum``), and the figures at 1.25 times the power are the sums
+scaled, because a static drop is linear in the current.
 
 The worst points lie in the spine, farthest from the north and south taps
-(VSS 5.57 mV at (2,912.4, 1,054.6) um, VDD 4.28 mV at (117.8, 1,006.0) um),
+(VSS 5.92 mV at (2,910.0, 1,054.6) um, VDD 4.49 mV at (2,821.0, 1,050.8) um),
 and on VDD_SW at the supply pin of ``u_slice2``. The VDD_SW drop rose from
 *Top route 3* because its straps narrowed from 14 to 8 um to keep TM2.bR
 beside the 30 um VDD and VSS straps.
@@ -505,18 +507,18 @@ Clocks and timing
    * - clock
      - port
      - frequency
-     - insertion delay slow / typical / fast, *Top route 4*
-     - register arrivals slow / fast, *Top route 4*
+     - insertion delay slow / typical / fast, *Closing run*
+     - register arrivals slow / fast, *Closing run*
    * - core clock
      - ``clk``
      - 120 MHz (8.333 ns)
-     - 2.992 / 1.904 / 1.314 ns
-     - 2.771 to 3.287 ns / 1.217 to 1.459 ns
+     - 2.943 / 1.871 / 1.287 ns
+     - 2.652 to 3.216 ns / 1.205 to 1.601 ns
    * - APB clock, asynchronous to ``clk``
      - ``pclk``
      - 50 MHz (20 ns)
-     - 0.575 / 0.364 / 0.242 ns
-     - 0.563 to 0.585 ns / 0.231 to 0.252 ns
+     - 0.648 / 0.411 / 0.275 ns
+     - 0.621 to 0.637 ns / 0.270 to 0.290 ns
    * - scan shift clock
      - ``clk`` and ``pclk``
      - 20 MHz (50 ns)
@@ -528,10 +530,10 @@ midway between early and late, as the sign-off measures it. The corners are
 slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
 register arrivals are the earliest and latest clock pin of the top's own
 registers, from the project's clock-tree check (the script of ``make
-clock-tree``) on the database of *Top route 4* with its sign-off SPEF. At the
-slow corner the sign-off measured a clock skew of 0.516 ns among the top's
-registers and a port skew of 0.284 ns among the registers on port paths
-(*Top route 4*).
+clock-tree``) on the signed-off database of the *Closing run* with its
+sign-off SPEF. At the slow corner the sign-off measured a clock skew of
+0.596 ns among the top's registers and a port skew of 0.366 ns among the
+registers on port paths (*Closing run*).
 
 Every port budget below counts from that mean arrival. Balance the chip's
 tree so that ``clk`` reaches the block's ``clk`` pin earlier than the
@@ -620,40 +622,40 @@ Timing results
    :header-rows: 1
 
    * - mode
-     - setup slow, *Top route 4*
-     - setup fast, *Top route 4*
-     - hold slow, *Top route 4*
-     - hold fast, *Top route 4*
+     - setup slow, *Closing run*
+     - setup fast, *Closing run*
+     - hold slow, *Closing run*
+     - hold fast, *Closing run*
    * - ``func``
-     - +0.504 ns
-     - +2.766 ns
-     - +0.173 ns
-     - +0.079 ns
+     - +0.523 ns
+     - +2.571 ns
+     - +0.176 ns
+     - +0.026 ns
    * - ``func_sw_off``
-     - +0.739 ns
-     - +2.766 ns
-     - +0.173 ns
-     - +0.079 ns
+     - +0.523 ns
+     - +2.571 ns
+     - +0.176 ns
+     - +0.026 ns
    * - ``shift``
-     - +34.943 ns
-     - +37.921 ns
-     - +0.173 ns
-     - +0.079 ns
+     - +36.076 ns
+     - +38.372 ns
+     - +0.176 ns
+     - +0.026 ns
    * - ``func`` and ``func_sw_off``, flat with both levels' SPEF (``make
        flat-timing``)
-     - +0.197 ns
-     - +2.734 ns
-     - +0.101 ns
-     - +0.036 ns
+     - see the *Closing run* record
+     - see the *Closing run* record
+     - see the *Closing run* record
+     - see the *Closing run* record
 
-The sign-off times the block with the slices as their Liberty views. The
-flat run times the netlists of both levels together, with the slice of *Slice
-route 5*, and passes in every mode at both corners. It reads the kit's
-standard-cell Liberty, which times cells about 2% slower than the copy that
-the sign-off reads. That difference made
-the flat run of *Top route 3* miss setup by 0.083 ns on one path inside the
-top, so the block's ECO of *Top route 4* sizes the slow stages to a setup
-margin of 0.3 ns.
+The sign-off times the block with the slices as their Liberty views. The flat
+run times the netlists of both levels together, with the slice of the *Closing
+run*. Its result for the *Closing run* is still being rerun, so no figure is
+given here. It reads the kit's standard-cell Liberty, which times cells about
+2% slower than the copy that the sign-off reads. That difference made the flat
+run of *Top route 3* miss setup by 0.083 ns on one path inside the top, so the
+block's ECO of *Top route 4* sizes the slow stages to a setup margin of 0.3
+ns.
 
 Resets
 ------
@@ -764,55 +766,55 @@ one clock and on one supply.
    :header-rows: 1
 
    * - chain
-     - flops, *Top route 3*
+     - flops, *Closing run*
      - clock
      - supply
      - ``scan_in`` x (um)
      - ``scan_out`` x (um)
    * - 0
-     - 1,090 (``u_slice0``)
+     - 1,085 (``u_slice0``)
      - ``clk``
      - VDD
      - 1,871.52
      - 1,869.60
    * - 1
-     - 1,090 (``u_slice0``)
+     - 1,085 (``u_slice0``)
      - ``clk``
      - VDD
      - 1,863.84
      - 1,867.68
    * - 2
-     - 1,090 (``u_slice1``)
+     - 1,085 (``u_slice1``)
      - ``clk``
      - VDD
      - 1,868.64
      - 1,866.72
    * - 3
-     - 1,090 (``u_slice1``)
+     - 1,085 (``u_slice1``)
      - ``clk``
      - VDD
      - 1,864.80
      - 1,870.56
    * - 4
-     - 1,090 (``u_slice2``)
+     - 1,085 (``u_slice2``)
      - ``clk``
      - VDD_SW
      - 1,998.24
      - 2,003.04
    * - 5
-     - 1,090 (``u_slice2``)
+     - 1,085 (``u_slice2``)
      - ``clk``
      - VDD_SW
      - 2,006.88
      - 2,002.08
    * - 6
-     - 1,090 (``u_slice3``)
+     - 1,085 (``u_slice3``)
      - ``clk``
      - VDD_SW
      - 2,005.92
      - 2,001.12
    * - 7
-     - 1,090 (``u_slice3``)
+     - 1,085 (``u_slice3``)
      - ``clk``
      - VDD_SW
      - 2,004.96
@@ -838,10 +840,11 @@ one clock and on one supply.
 
 ``scan_en`` (x = 1,872.48 um) and ``scan_mode`` (x = 1,873.44 um) are on the
 south edge beside the chain ports. The lengths are those that the scan shift
-simulation traced on the final netlist of *Top route 3* (``make scan-top``),
-which shifted all 11 chains with a flush and a random pattern and passed.
+simulation traced on the final netlist of the *Closing run* (``make
+scan-top``), which shifted all 11 chains with a flush and a random pattern and
+passed.
 
-No chain crosses a rail. Chains 0 to 7 hold exactly the 1,090 flops of one
+No chain crosses a rail. Chains 0 to 7 hold exactly the 1,085 flops of one
 slice chain each, and chains 8 to 10 hold only flops of the top, which is on
 VDD. The ports of chains 4 to 7 reach slices 2 and 3 through the top, and
 their scan outputs pass the isolation AND gates, which are open in
@@ -943,23 +946,26 @@ sign-off of the slice and of the block and then the project's own checks. It
 takes hours. ``make handoff`` then writes the views from the databases that
 it built.
 
-The views have not been written from *Top route 4*. On the hand-off of *Top
-route 3* the read-back matched sign-off in all 18 sessions, the model check
-passed at all three corners, and the abstract check matched all 845 pin
+The views of the *Closing run* were written by ``make handoff`` in the clone
+of that run (``build/handoff/``, with its ``MANIFEST.csv``). On the hand-off
+of *Top route 3* the read-back matched sign-off in all 18 sessions, the model
+check passed at all three corners, and the abstract check matched all 845 pin
 shapes of the block and all 369 of the slice. The clock-to-output arcs of the
-models differ from the block's timing by up to 4.2 ps at a 20 fF load,
-because the model adds the load at its driver while the timer sees it behind
-the port wire. Both checks failed on their bad inputs.
+models differ from the block's timing by up to 4.2 ps at a 20 fF load, because
+the model adds the load at its driver while the timer sees it behind the port
+wire. Both checks failed on their bad inputs.
 
 Open items and what was not checked
 -----------------------------------
 
-The sign-off of the block in *Top route 4* passed 28 checks, DRC and LVS
-among them, and read SIGNOFF FAIL. It failed ``levels`` and ``record``. Its
-``ir`` check failed only because ``signoff/pending`` still listed the block's
-IR drop, which the new grid now meets. That row has been removed, and
-``signoff/pending`` is empty. The slice reads SIGNOFF PASS (*Slice route 5*)
-on the RTL from before the scrubber change in the bucket wrapper.
+The sign-off of the block in the *Closing run* (ECO round 2, with
+``--record``) passed all 29 checks, DRC and LVS among them, and reads SIGNOFF
+PASS. The slice reads SIGNOFF PASS with 29 checks in the same run, also with
+``--release``, on the RTL with the scrubber change in the bucket wrapper.
+``signoff/pending`` is empty. Every own check of the *Closing run* passed
+except flat timing, which is still being rerun (see the *Closing run*
+record). The sign-off of *Top route 4* had read SIGNOFF FAIL on the two
+checks below, and both pass in the *Closing run*.
 
 .. list-table::
    :header-rows: 1
@@ -978,9 +984,11 @@ on the RTL from before the scrubber change in the bucket wrapper.
        0.504 ns against 0.079 ns, 6,186 excepted endpoints against 6,188).
      - *Top route 4*
 
-The closing run (``make signoff`` from a clean checkout) lays out and signs
-off both levels on the changed RTL and records its figures, which will
-replace those of *Slice route 5* and *Top route 4* on this page. The change
+The *Closing run* (``make signoff`` from a clean checkout) laid out and
+signed off both levels on the changed RTL, and its block figures are the
+block's row of ``runs/signoff.csv``. The slice's row stays that of *Slice
+route 5*, because the slice figures of the *Closing run* lie within the
+record's tolerance. The change
 removes 14 word-level cells from the slice and leaves its outline as it is (see
 *Gyumri-AQM specification*, "RTL freeze").
 
@@ -989,9 +997,9 @@ The following was not checked:
 * The block in its chip context. No chip-level placement, DRC, LVS or
   timing has been run with these views, and the TopMetal2 keep-out along the
   outline is left to the chip's DRC.
-* The hand-off views of *Top route 4*. ``make handoff`` and its checks of the
-  models and abstracts ran on the hand-off of *Top route 3* only (see
-  "Hand-off views").
+* The models and abstracts of the *Closing run* hand-off. ``make
+  handoff-check-lib`` and ``make handoff-check-lef`` are reported here for
+  the hand-off of *Top route 3* only (see "Hand-off views").
 * Current density in the straps, vias and taps. The sign-off does not judge
   it, and no check of the project covers it. The review of the grid
   (*Gyumri-AQM design review*, DR-18) sets the heaviest strap, trunk and via
