@@ -29,6 +29,8 @@ slice route 5      routed, ECO  +0.279 (b)  0         +0.068 (b)  0           0 
 top route 2        routed       not read    n/a       not read    0           0 (j)  see record
 top route 3        routed, ECO  +0.079 (k)  0         +0.075 (k)  0           0 (k)  319,485
 top route 4        routed, ECO  +0.504 (l)  0         +0.079 (l)  0           0 (l)  319,390
+closing, slice     routed, ECO  +0.244 (b)  0         +0.055 (b)  0           0 (g)  342,452
+closing, block     ECO 2        +0.523 (m)  0         +0.026 (m)  0           0 (m)  321,651
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -65,6 +67,10 @@ DRC by the kit's deck.
 (l) From the whole sign-off run on the ECO database, with the TopMetal1
 trunks; it fails only ``levels`` (the slice RTL changed after its views) and
 ``record``; hold at the fast corner; DRC by the kit's deck.
+
+(m) From the block's whole sign-off of ECO round 2 with ``--record``,
+SIGNOFF PASS; hold at the fast corner; ``--release`` passed on the same
+database.
 
 Runs 1 to 7 of the slice used a stale netlist from the first RTL at
 ``PROB_W`` = 16 (see *Slice placement 8*), so only run 8 stands for the

@@ -11,49 +11,84 @@ slices 2 and 3, which sit on the switched supply VDD_SW.
 
 ![Routed block](runs/aqm_top_final.png)
 
-The routed block (*Top route 3*), with its wiring hidden: slices 0 and 1 on the west, the switched
+The routed block (*Closing run*), with its wiring hidden: slices 0 and 1 on the west, the switched
 slices 2 and 3 on the east, the spine and centre column of top logic between
 them, and the descriptor stages of groups 0 and 1 in the 40 um west channel.
 The routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-The slice is **signed off** (SIGNOFF PASS, *Slice route 5*). The block is
-**not signed off**: it is routed on that slice and meets timing in every mode
-and corner, but its static IR drop misses the block's share of the limit
-(open in `signoff/pending`). The RTL is frozen at commit `4ce0e40` (see the
-specification, *RTL freeze*). Each figure below names the run that gave it;
-the run records are in `runs/`.
+Release 1.0 is commit `5377de2`; later commits change only `README.md` and
+the run records in `runs/`. Both levels are **signed off** by the *Closing run*, `make signoff` from a
+clean checkout (commit `248f114`, continued at `8486b8e` with the block's ECO
+round 2): the slice gives SIGNOFF PASS (29 checks) and the block SIGNOFF
+PASS (29 checks), in func, func_sw_off and shift at the
+slow, typical and fast corners, and every own check and its bad input behave
+as listed below but two, which are listed misses: flat timing and the check
+of the block's Liberty model. After it, `make handoff` built the hand-off views, and `signoff run --release` gave SIGNOFF PASS at both levels (slice 29 checks, block 30) on the same databases. The RTL changed once after its freeze, for
+the scrubber (see the specification, *RTL freeze*). Each figure below names
+the run that gave it; the run records are in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | `signoff --only bench`, workload runs |
+| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | *Closing run*, bench workload runs |
 | latency, slice / block | at most 10 / 14 cycles | 9 / 12, equal for every verdict | same |
-| slice mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | *Slice route 5*, whole run |
-| block mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `--only mutants` (seed 2: 28 and 17) |
-| coverage, lines and branches | 90% at each level | slice 100% / 100%, block 100% / 99.4% | `--only coverage` |
-| slice cells, logic without buffers | about 18,000 | 17,914 at `PROB_W` = 12 | *Slice cell count against PROB_W* |
-| top cells of its own | about 12,000 | 10,332 synthesized (9,452 logic without buffers and ties) | *Top placement 6* |
-| slice routed utilization | 52% | 51.95% (344,845 um2 cells, 436,364 um2 macros, 1,800 x 835.38 um core) | *Slice route 5* |
-| slice setup WNS, slow / fast | 0 or better | +0.279 / +3.885 ns | *Slice route 5* (`build/signoff/aqm_slice`) |
-| slice hold WNS, slow / fast | 0 or better | +0.283 / +0.068 ns | same |
-| slice DRC, LVS, antenna | clean | 0, pass, 0 | same |
-| slice IR drop, power | 0.7% | 0.057% at 25.26 mW | same |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks) | same |
-| block global route, detailed route | 0 overflow, 0 violations | 0, 0 | *Top route 3* |
-| block setup WNS, slow / fast | 0 or better | +0.079 / +2.849 ns | *Top route 3* (`build/signoff/aqm_top`) |
-| block hold WNS, slow / fast | 0 or better | +0.247 / +0.075 ns | same |
-| block DRC, LVS | clean | 0, pass | same |
-| block clock latency, skew (slow) | (own script and sign-off) | 2.994 ns, 0.532 ns | same |
-| block power | (workload) | 138.6 mW, each slice at 25.26 mW | same |
-| flat timing across the hierarchy | 0 or better | setup -0.083 ns slow (miss, inside the top), +2.818 ns fast; hold +0.173 / +0.043 ns | `make flat-timing`, *Top route 3* |
-| block IR drop | 0.7% per level, 1.6% summed | VSS 1.19%, VDD 0.86%, VDD_SW 0.07% (open); summed 1.25% | *Top route 3*, `make ir-sum` |
-| block sign-off | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, IR open | same |
+| slice mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | *Closing run* |
+| block mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | same |
+| coverage, lines and branches | 90% at each level | slice 99.6% / 99.5%, block 99.8% / 99.1% | same |
+| slice cells, logic without buffers | about 18,000 | 17,738 at `PROB_W` = 12 | same |
+| top cells of its own | about 12,000 | 10,332 synthesized (9,452 logic without buffers and ties) | same |
+| slice routed utilization | 52% | 51.79% (342,452 um2 cells, 436,364 um2 macros, 1,800 x 835.38 um core) | same |
+| die area, slice / block | at most 1,570,000 / 7,600,000 um2 | 1,561,806 / 7,490,308 um2 | same |
+| slice setup WNS, slow / fast | 0 or better | +0.244 / +3.756 ns | same |
+| slice hold WNS, slow / fast | 0 or better | +0.222 / +0.055 ns | same |
+| slice DRC, LVS, antenna | clean | 0, pass, pass | same |
+| slice IR drop, power | 0.7% | 0.064% at 25.14 mW | same |
+| block global route, detailed route | 0 overflow, 0 violations | 0, 0 | same |
+| block setup WNS, slow / fast | 0 or better | +0.523 / +2.571 ns | same |
+| block hold WNS, slow / fast | 0 or better | +0.176 / +0.026 ns | same |
+| block DRC, LVS | clean | 0, pass (VDD_SW reaches only slices 2 and 3) | same |
+| block clock latency, skew (slow) | (sign-off) | 2.943 ns, 0.596 ns | same |
+| block power | (workload) | 138.47 mW, each slice at 25.14 mW | same |
+| block IR drop | 0.7% per level | VSS 0.49%, VDD 0.37%, VDD_SW 0.12% (1.19%, 0.86%, 0.07% before the grid change, *Top route 3*) | same |
+| IR drop of both levels (`make ir-sum`) | 1.6% (2% at 1.25 times the power) | VSS 0.545%, VDD 0.438%, VDD_SW 0.181%; at 1.25 times the power 0.681%, 0.548%, 0.226% (scaled, since a static solution is linear in the current) | same |
+| flat timing across the hierarchy (`make flat-timing`) | 0 or better | setup +0.198 ns slow, +2.545 ns fast; hold +0.117 ns slow, -0.022 ns fast (miss, inside the top); across slice boundaries setup +0.360 ns, hold +0.119 ns fast | same |
+| sign-off, slice / block | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | same |
 
-What is open is listed in `signoff/pending` with its figure. The record of
-*Top route 3* lists the misses of the project's own checks: flat timing
-(-0.083 ns on one path inside the top) and the power-intent check of the
-placed block (a buffer that the hand-off ECO removes).
+### Exit criteria
+
+| criterion | result | run |
+|---|---|---|
+| sign-off passes at slice and top in func, func_sw_off and shift | slice SIGNOFF PASS (29 checks), block SIGNOFF PASS (29 checks), at the slow, typical and fast corners | *Closing run*: `signoff run` of both levels (`--record` at the block) |
+| static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.681%, VDD 0.548%, VDD_SW 0.226%, scaled from `make ir-sum` at the workload | *Closing run* |
+| LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Closing run* |
+| four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Closing run* |
+| the hand-off views are built | `make handoff`: 56 files in `build/handoff/` with `MANIFEST.csv`; `handoff-check-lef` passes at both levels and `handoff-check-lef-bad` fails as it should; `handoff-check-lib` misses by 0.9 ps (below) and `handoff-check-lib-bad` fails as it should | *Closing run* |
+
+### Listed misses and weaknesses
+
+- `make flat-timing` fails on hold at the fast corner: -0.022 ns (TNS
+  -0.050 ns) from the input port `desc2_data[46]` to
+  `g_group[2].u_pipe.desc_data_pin[46]`, inside the top. Sign-off, which
+  reads the flow platform's copy of the cell Liberty (revision 0.1.3), reads
+  the block's fast hold at +0.026 ns; flat timing reads the kit's own file
+  (revision 0.1.4). ECO round 2 took that hold from +0.078 ns to +0.026 ns.
+- `make handoff-check-lib` fails: the block's Liberty model gives the
+  clock-to-output of `verdict1_data[6]` at 20 fF 10.9 ps below the block's
+  own timing at the fast corner, against a tolerance of 10 ps. The other
+  3,194 interface arcs there, and all 3,196 at the slow and typical corners,
+  are within it.
+- The slice's Liberty views are written with the SDC's 20 fF port load
+  counted into clock-to-output, which makes the block's setup on paths from
+  the slice pessimistic and its hold optimistic by 31 to 97 ps; flat timing,
+  with the slice netlist and parasitics, is the real figure there.
+- Detailed routing of the block crowds the corner where the spine meets the
+  column beside `u_slice1` (Metal5 shorts within 5 um of (1,860.5, 869.4) um),
+  and two guides-tiles iterations each take about half an hour on one thread.
+  It ends with 0 violations.
+
+`signoff/pending` is empty. The record of the *Closing run* gives the steps,
+their times and what was run again after ECO round 2.
 
 ## Tools
 
@@ -85,13 +120,14 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make bench`, `make mutants` | the function checks of both levels |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow, one stage each, each redone when its inputs change in content |
 | `make slice-figures`, `slice-supply-points`, `slice-image-final` | routed slice figures, the feed points of its IR run, its picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-handoff` | the block flow on the slice's views; `top-handoff` puts the supply taps of the ECO database on the grid |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the block flow on the slice's views; `top-eco2` mends what sign-off still finds after the timing ECO (clock slew at a register, capacitance), and its database is the signed-off block |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
 | `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-top`, `upf-check`, `upf-check-place`, `upf-check-final`, `upf-check-final-bad` | the project's own function and power-intent checks |
 | `make flat-timing`, `clock-tree`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy, clock latency and skew, the IR sum of both levels |
 | `make layout-tm2`, `layout-tm2-bad`, `layout-vddsw`, `layout-vddsw-bad` | TopMetal2 spacing (TM2.bR) and VDD_SW reach on the block GDS |
 | `make top-early`, `slice-early` | early sign-off of the constraints |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, and every own check |
+| `make handoff`, `handoff-check-lib`, `handoff-check-lib-bad`, `handoff-check-lef`, `handoff-check-lef-bad` | the hand-off views of both levels into `build/handoff/` with a manifest, and the checks of the block's Liberty model and of both LEFs against the layout |
 
 The kit's DRC deck does not flag the TopMetal2 wide-line spacing rule TM2.bR
 on a 4 um gap, so `make layout-tm2` stands in for it.
@@ -102,7 +138,9 @@ on a 4 um gap, so `make layout-tm2` stands in for it.
   floorplan, clocking, resets, power intent and test.
 - `doc/interface.rst`: every port and register, the verdict arithmetic and the
   outcome wherever two requests meet.
-- `doc/design_review.rst`: the review table of the plan.
+- `doc/design_review.rst`: the review table of the plan and of the block power grid.
+- `doc/integration.rst`: the integration notes for the chip (outline, pins,
+  supplies, clocks, resets, the VDD_SW sequences, scan and the hand-off views).
 - `upf/aqm_top.upf`: the power intent. OpenROAD reads its power domains and
   isolation strategies, and `make upf-check` checks the clamps in the netlist.
   No tool here reads its supply ports, nets and sets, port states or power
