@@ -643,16 +643,19 @@ Timing results
      - +0.026 ns
    * - ``func`` and ``func_sw_off``, flat with both levels' SPEF (``make
        flat-timing``)
-     - see the *Closing run* record
-     - see the *Closing run* record
-     - see the *Closing run* record
-     - see the *Closing run* record
+     - +0.198 ns
+     - +2.545 ns
+     - +0.117 ns
+     - -0.022 ns (miss)
 
 The sign-off times the block with the slices as their Liberty views. The flat
 run times the netlists of both levels together, with the slice of the *Closing
-run*. Its result for the *Closing run* is still being rerun, so no figure is
-given here. It reads the kit's standard-cell Liberty, which times cells about
-2% slower than the copy that the sign-off reads. That difference made the flat
+run*. It misses hold at the fast corner by 0.022 ns on one path inside the
+top, from the input port ``desc2_data[46]`` to
+``g_group[2].u_pipe.desc_data_pin[46]``, in every mode. If your chip flow
+times the block with the kit's own Liberty, allow for that path. The flat run
+reads the kit's standard-cell Liberty, which times cells about 2% slower than
+the copy that the sign-off reads. That difference made the flat
 run of *Top route 3* miss setup by 0.083 ns on one path inside the top, so the
 block's ECO of *Top route 4* sizes the slow stages to a setup margin of 0.3
 ns.
@@ -963,8 +966,10 @@ The sign-off of the block in the *Closing run* (ECO round 2, with
 PASS. The slice reads SIGNOFF PASS with 29 checks in the same run, also with
 ``--release``, on the RTL with the scrubber change in the bucket wrapper.
 ``signoff/pending`` is empty. Every own check of the *Closing run* passed
-except flat timing, which is still being rerun (see the *Closing run*
-record). The sign-off of *Top route 4* had read SIGNOFF FAIL on the two
+except two listed misses: flat timing (hold -0.022 ns at the fast corner, see
+above) and the check of the block's Liberty model, whose clock-to-output of
+``verdict1_data[6]`` at 20 fF lies 10.9 ps from the block's timing at the fast
+corner against a tolerance of 10 ps. The sign-off of *Top route 4* had read SIGNOFF FAIL on the two
 checks below, and both pass in the *Closing run*.
 
 .. list-table::
