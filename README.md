@@ -18,8 +18,8 @@ The routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-Release 1.0 is commit `5377de2`; later commits change only `README.md` and
-the run records in `runs/`. Both levels are **signed off** by the *Closing run*, `make signoff` from a
+Release 1.0 is commit `5377de2`; later commits change only documents
+(`README.md`, `doc/integration.rst`) and the run records in `runs/`. Both levels are **signed off** by the *Closing run*, `make signoff` from a
 clean checkout (commit `248f114`, continued at `8486b8e` with the block's ECO
 round 2): the slice gives SIGNOFF PASS (29 checks) and the block SIGNOFF
 PASS (29 checks), in func, func_sw_off and shift at the
