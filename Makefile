@@ -58,6 +58,7 @@ FORCE:
 -include flow/aqm_slice/stages.mk
 -include flow/aqm_top/stages.mk
 -include flow/aqm_top/eco2.mk
+-include flow/aqm_top/eco3.mk
 -include flow/checks.mk
 -include flow/layout_checks.mk
 -include flow/signoff_checks.mk

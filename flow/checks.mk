@@ -56,12 +56,12 @@ upf-check-place:
 # the block after its ECO, whose antenna diodes on the switched nets the check accepts
 upf-check-final:
 	mkdir -p $(CHECKS_WORK)/upf
-	UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco2/6_final.odb $(UPF_CHECK)
+	UPF_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco3/6_final.odb $(UPF_CHECK)
 
 # The same database with a buffer planted between slice 2's cfg_ack and its clamp must fail
 upf-check-final-bad:
 	mkdir -p $(CHECKS_WORK)/upf
-	PLANT_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco2/6_final.odb PLANT_OUT=$(CHECKS_WORK)/upf/planted.odb \
+	PLANT_DB=build/aqm_top/results/ihp-sg13g2/aqm_top/eco3/6_final.odb PLANT_OUT=$(CHECKS_WORK)/upf/planted.odb \
 	  openroad -no_init -threads 4 -exit tests/power/plant_buffer.tcl
 	if UPF_DB=$(CHECKS_WORK)/upf/planted.odb $(UPF_CHECK); then \
 	  echo "FAIL: the power-intent check passed a buffer before a clamp"; exit 1; \

@@ -1,7 +1,7 @@
 # Own layout checks: TopMetal2 spacing, VDD_SW reach
 
 LAYOUT_WORK := build/layout_checks
-LAYOUT_GDS ?= build/aqm_top/results/ihp-sg13g2/aqm_top/eco2/6_final.gds
+LAYOUT_GDS ?= build/aqm_top/results/ihp-sg13g2/aqm_top/eco3/6_final.gds
 LAYOUT_TOP ?= aqm_top
 LAYOUT_SLICE_LEF ?= build/aqm_slice/views/aqm_slice.lef
 LAYOUT_SLICE_GDS ?= build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.gds

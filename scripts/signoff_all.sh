@@ -32,7 +32,7 @@ mkdir -p build/signoff
 signoff run signoff/aqm_slice.toml -j "${SLICE_SIGNOFF_JOBS:-6}" --out build/signoff/aqm_slice > build/signoff/aqm_slice.log 2>&1 &
 slice_signoff=$!
 slice_start=$(date +%s)
-step top-build make --no-print-directory top-final top-final-image top-eco top-eco2
+step top-build make --no-print-directory top-final top-final-image top-eco top-eco2 top-eco3
 echo "=== signoff: waiting for the slice sign-off"
 if wait "$slice_signoff"; then slice_status=0; else slice_status=1; fi
 tail -n 3 build/signoff/aqm_slice.log

@@ -4,9 +4,9 @@ include = "signoff/aqm_top.limits.toml"
 design = "designs/aqm_top.json"
 patience = 3
 
-# the block after its two ECO rounds, and the slice views and GDS that it was built on
+# the block after its three ECO rounds, and the slice views and GDS that it was built on
 [vars]
-top_results = "build/aqm_top/results/ihp-sg13g2/aqm_top/eco2"
+top_results = "build/aqm_top/results/ihp-sg13g2/aqm_top/eco3"
 slice_views = "build/aqm_slice/views"
 slice_gds = "build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.gds"
 

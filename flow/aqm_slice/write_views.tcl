@@ -20,6 +20,13 @@ read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
 rename set_driving_cell ""
 proc set_driving_cell {args} {}
+
+# Leave out the port loads as well. write_timing_model sets them aside only after the
+# parasitics were reduced with them, so every clock-to-output arc kept the SDC's 20 fF
+# at its zero-load point (31 to 97 ps in the closing run's views) and the top counted
+# its own load on top of it.
+rename set_load ""
+proc set_load {args} {}
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $results/6_final.spef

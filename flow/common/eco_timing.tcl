@@ -116,8 +116,11 @@ proc size_slow_stages { margin stage_ns limit } {
 
 # ECO_MODE size: size slow stages on the extracted parasitics, then repair hold.
 # ECO_MODE repair (default): repair design and timing with the resizer.
+# ECO_MODE hold: repair hold alone, for a round after one that changed the clock tree.
+# ECO_HOLD_MARGIN (default 0.05 ns) is the hold slack that the repair aims to leave.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "repair"}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
 if {$mode eq "size"} {
   set stage_ns [expr {[info exists ::env(ECO_STAGE_NS)] ? $::env(ECO_STAGE_NS) : 0.3}]
   # A larger cell loads its driver more, so time again and size what became slow, in up to four passes
@@ -128,8 +131,8 @@ if {$mode eq "size"} {
     puts "After sizing pass $pass, with the extraction of the sized nets as before"
     report_worst_slack -max
   }
-} elseif {$mode ne "repair"} {
-  error "ECO_MODE must be size or repair, not $mode"
+} elseif {$mode ni {repair hold}} {
+  error "ECO_MODE must be size, repair or hold, not $mode"
 }
 
 # Repair on the extracted parasitics, with the platform's wire RC for new nets
@@ -142,7 +145,7 @@ if {$mode eq "repair"} {
   # Repair to a margin, because the resizer times the nets that it changes without their wires
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 
 # Legalize with every unchanged cell locked but those within 20 um of a new or resized
 # cell, so that only those cells and their near neighbours move.

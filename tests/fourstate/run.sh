@@ -19,7 +19,7 @@ if [[ ${1:-} == --netlist ]]; then
   top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
   top_stage=${TOP_STAGE:-final}
   case $top_stage in
-    final) top_netlist=${TOP_NETLIST:-${top_results%/base}/eco2/6_final.v} ;;
+    final) top_netlist=${TOP_NETLIST:-${top_results%/base}/eco3/6_final.v} ;;
     cts)   top_db=$top_results/4_cts.odb ;;
     place) top_db=$top_results/3_place.odb ;;
     *)     echo "fourstate: unknown top stage $top_stage"; exit 1 ;;

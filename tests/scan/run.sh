@@ -18,7 +18,7 @@ start=$SECONDS
 
 # Write the netlist of an unrouted top when asked for it
 case $top_stage in
-  final) top_netlist=${top_results%/base}/eco2/6_final.v ;;
+  final) top_netlist=${top_results%/base}/eco3/6_final.v ;;
   cts)   top_db=$top_results/4_cts.odb ;;
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "scan: unknown top stage $top_stage"; exit 1 ;;

@@ -26,7 +26,7 @@ pick_spef() {
 
 # Select the top database
 case $top_stage in
-  final) top_db=${top_results%/base}/eco2/6_final.odb ;;
+  final) top_db=${top_results%/base}/eco3/6_final.odb ;;
   cts)   top_db=$top_results/4_cts.odb ;;
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "clock: unknown top stage $top_stage"; exit 1 ;;

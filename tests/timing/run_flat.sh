@@ -28,7 +28,7 @@ pick() {
 
 # Check the databases
 case $top_stage in
-  final) top_db=${top_results%/base}/eco2/6_final.odb ;;
+  final) top_db=${top_results%/base}/eco3/6_final.odb ;;
   cts)   top_db=$top_results/4_cts.odb ;;
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "flat: unknown top stage $top_stage"; exit 1 ;;
