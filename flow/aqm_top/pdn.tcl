@@ -45,13 +45,21 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 
 # TopMetal1 north-south straps, one pair in each 40 um strip, two pairs in the centre column and every 100 um across the spine
+# The west pair of the column is laid by supply_trunks.tcl and joins TopMetal2 alone. With via stacks
+# to Metal1 in every row, as here, it closed Metal2 to Metal5 over 16 um and left a 29 um lane beside
+# u_slice0 and u_slice1, where about 60 descriptor nets of group 3 turn south into the column (and those
+# of group 2 north). Detailed routing met its stubborn corner there, at the north-east corner of u_slice1:
+# on the closing run's global route the first detailed route took 57 min with one iteration of 32 min,
+# and with those stacks taken out 18.5 min and no such iteration. The column's rows draw from the east pair.
 set tm1_width 6.0
 set tm1_gap 4.0
 set pair [expr { 2 * $tm1_width + $tm1_gap }]
 set column_width [expr { $east_x0 - $west_x1 }]
-set strap_x [list \
-  [expr { $west_x1 + $column_width / 4 - $pair / 2 }] \
-  [expr { $west_x1 + 3 * $column_width / 4 - $pair / 2 }]]
+set strap_x [list [expr { $west_x1 + 3 * $column_width / 4 - $pair / 2 }]]
+global column_west_pair_x column_pair_width column_pair_gap
+set column_west_pair_x [expr { $west_x1 + $column_width / 4 - $pair / 2 }]
+set column_pair_width $tm1_width
+set column_pair_gap $tm1_gap
 
 # Keep the strip pairs narrow, because their via stacks to Metal1 close Metal2 and Metal4
 # under them, and the west strip must route the descriptor stages of groups 0 and 1

@@ -119,6 +119,12 @@ foreach net_name {VDD VSS VDD VSS} {
   set x [expr { $x + $trunk_width + $trunk_gap }]
 }
 
+# Centre column: the west strap pair of pdn.tcl, joined to TopMetal2 alone, so that no via stack to Metal1
+# closes the lower layers beside u_slice0 and u_slice1
+global column_west_pair_x column_pair_width column_pair_gap
+set x [expr { round($column_west_pair_x / 0.01) * 0.01 }]
+lappend column_trunks VDD $x $column_pair_width VSS [expr { $x + $column_pair_width + $column_pair_gap }] $column_pair_width
+
 # Strips: one trunk per net on the side away from the slice
 set die_width [expr { [[$block getDieArea] xMax] / double($dbu) }]
 set strip_trunks [list \
