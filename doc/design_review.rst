@@ -340,3 +340,77 @@ from sign-off, and 0.37% on the new one.
      - Above the 1.64 um minimum. The kit's rules for wide TopMetal1 lines
        are left to the kit's DRC deck.
      - Sign-off DRC of *Top route 4* and of the *Closing run*.
+
+Review of the column strap pair
+-------------------------------
+
+Detailed routing of the block stalled at the north-east corner of
+``u_slice1``, where the descriptor nets of group 3 turn into a 29 um lane
+between the slice edge and the via stacks of the column's west strap pair
+(*Column lane trial*). That pair now joins TopMetal2 alone, like the column
+trunks, and the column rows draw from the east pair. The change was reviewed
+on the closing run's database and its sign-off IR solution, with a resistor
+ladder of each Metal1 rail and its stacks. Applied to the old grid, the ladder
+gave the sign-off voltage of every cell pin west of x 1,886 um to within
+0.38 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - case
+     - status
+     - fix or result
+     - covered by
+   * - DR-27
+     - Drop along the Metal1 rails of the column rows, which now draw from
+       the east pair alone. The longest run is 104.9 um, from the east stack
+       to the westmost cell at x 1,866.72 um.
+     - passes
+     - The worst rail (VSS at y 1,069.74 um) rises from 0.7 to 2.7 mV of
+       local drop. The block's worst moves into the column, estimated at
+       VDD 0.46% (was 0.37%) and VSS 0.50% (was 0.49%), against 0.7%.
+     - Sign-off IR of *Closing run 2*.
+   * - DR-28
+     - Spine rows that cross x 1,886 to 1,906 um lose their stacks there.
+     - passes
+     - The gap between stacks in the spine grows from 81.9 to 156.5 um, and
+       the farthest cell sits 77.4 um from a stack (40.2 um before). The
+       spine's estimated worst, VDD 4.3 mV and VSS 4.7 mV, stays under the
+       column's.
+     - Sign-off IR of *Closing run 2*.
+   * - DR-29
+     - Current in the west pair, which now only ties TopMetal2 straps of its
+       own net.
+     - passes
+     - At most 1.9 mA (VDD) and 2.4 mA (VSS) on the 6 um line and 0.05 mA
+       per TopVia2 cut, from the closing run's current files, which bound the
+       new grid. No check compares these with the kit's current limits.
+     - Sign-off power grid check of *Closing run 2*.
+   * - DR-30
+     - Every column rail must still reach a stack.
+     - passes
+     - Each of the 456 column rails runs unbroken from x 1,862.88 to
+       2,007.36 um, because the keep-out bands block placement only, and
+       each keeps its east stack. Each column rail now has exactly one stack,
+       so a stack that pdngen left out would leave its rail floating.
+     - Sign-off IR connectivity and LVS of *Closing run 2*.
+   * - DR-31
+     - TopMetal1 spacing of the new pair. The trunk script starts a strap at
+       the value that pdngen took as its centre, so the pair sits 3.00 um
+       east of the old one.
+     - passes
+     - VDD 1,889.80 to 1,895.80 um and VSS 1,899.80 to 1,905.80 um, 6.32 um
+       from the first trunk, above the 1.64 um space. The spacing check of the
+       trunk script runs before any trunk is laid, so it does not compare
+       trunks with each other.
+     - Sign-off DRC of *Closing run 2*.
+   * - DR-32
+     - TM2.bR, VDD_SW, the slice feed points and ``make ir-sum``.
+     - passes
+     - No TopMetal2 or VDD_SW shape changes and the slice feeds stay. The
+       estimated sums are VDD 0.52% and VSS 0.55%, or 0.65% and 0.69% at
+       1.25 times the power.
+     - ``make layout-tm2``, ``make layout-vddsw``, sign-off LVS and ``make
+       ir-sum`` on *Closing run 2*.

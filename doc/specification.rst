@@ -689,13 +689,13 @@ the levels because their drops add.
      - TopMetal1
      - north-south, in pairs to Metal1
      - 6.0 (2.5 in the strips)
-     - column, strips and spine
+     - east pair of the column, strips and spine
      - VDD, VSS
    * - top
      - TopMetal1
      - north-south trunks to TopMetal2 only
-     - 10.0 (8.0 in the strips)
-     - four in the column, two in each strip
+     - 10.0 (8.0 in the strips, 6.0 for the column's west pair)
+     - four and the west pair in the column, two in each strip
      - VDD, VSS
    * - top
      - TopMetal2
@@ -722,7 +722,10 @@ the west channel, the column, the east strip and across the spine, so the top
 grid is connected without the slices and the top's figure includes the path
 from the edge taps. Most of that current runs on the trunks, which span the
 die from the south edge strap to the north edge strap and join every
-TopMetal2 strap of their net that they cross. With straps of 14 um and no
+TopMetal2 strap of their net that they cross. The column's west pair has no
+via stacks to Metal1, so that Metal2 to Metal5 stay open beside slices 0 and
+1, where the descriptor nets of groups 2 and 3 turn into the column, and the
+column rows draw from the east pair. With straps of 14 um and no
 trunks the block's drop was 1.19% on VSS (*Top route 3*). The slice run is fed at the points where the top's
 TopMetal2 straps cross its pins, so its figure includes its own TopMetal1. A
 script of the project adds the two levels' drops for each rail and holds the
