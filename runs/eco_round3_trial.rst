@@ -43,7 +43,8 @@ Trial
 
 ECO round 3 runs ``eco_timing.tcl`` on round 2's database with the
 sign-off parasitics of round 2 (here those of the closing run's release
-sign-off). Both trials ran on 4 threads beside other runs, and each took
+sign-off). The second trial also sized every driver within 20% of its
+capacitance limit, through an option of the script at commit ``f240ad2``. Both trials ran on 4 threads beside other runs, and each took
 about 55 min, most of it in one stubborn-tiles iteration at the corner of
 *Column lane trial*, whose grid they still have.
 
@@ -83,10 +84,14 @@ Flow
 ----
 
 ``make top-eco3`` (``flow/aqm_top/eco3.mk``) runs sign-off timing on round 2,
-then ``eco_timing.tcl`` with ``ECO_MODE=hold``, ``ECO_HOLD_MARGIN=0.1`` and
-``ECO_CAP_MARGIN=0.2``, then the flow's report and GDS steps. Its database
-is the signed-off block. The long clock net itself is left as the tree
-builder made it (see the README's listed weaknesses).
+then ``eco_timing.tcl`` with ``ECO_MODE=hold`` and ``ECO_HOLD_MARGIN=0.1``,
+then the flow's report and GDS steps. Its database is the signed-off block.
+In *Closing run 2* this round met every limit without the capacitance margin
+(sign-off electrical passed), so the margin of the second trial was not kept
+in the flow, and the repository builds exactly that run. Should a rerouted
+neighbour break a capacitance limit again, the second trial shows the cure
+and its cost in setup. The long clock net itself is left as the tree builder
+made it (see the README's listed weaknesses).
 
 Not run on the trials: DRC, LVS, IR and the own checks other than flat
 timing.

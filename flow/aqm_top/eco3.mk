@@ -10,9 +10,6 @@
 # the port budgets from the mean arrival over every register, the slices' included, which
 # came 35 ps earlier at the fast corner, and it reads the kit's cell Liberty as this round does,
 # where sign-off reads the platform's copy, which clocked the same register 22 ps earlier.
-# Drivers within 20% of their capacitance limit go up one size first, because the router rips
-# up nets beside the ones that it routes again: in a trial of this round on the closing run's
-# database, place6352 (sg13g2_buf_1) came back at 327.8 fF from about 280 fF, against 300 fF.
 TOP_ECO3 := $(TOP_WORK)/results/ihp-sg13g2/aqm_top/eco3
 TOP_ECO3_SIGNOFF := build/signoff/aqm_top_eco_eco2
 TOP_ECO3_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_top/eco3.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
@@ -32,7 +29,7 @@ $(TOP_ECO3)/6_final.odb: $(TOP_ECO2)/6_final.odb $(TOP_STAMPS)/eco3.digest
 	rm -f $(TOP_ECO3)/6_1_fill.odb
 	ECO_DB=$(TOP_ECO2)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
 	  ECO_SPEF_DIR=$(TOP_ECO3_SIGNOFF)/parasitics ECO_OUT=$(TOP_ECO3)/6_1_fill.odb ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco3 \
-	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=hold ECO_HOLD_MARGIN=0.1 ECO_CAP_MARGIN=0.2 \
+	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=hold ECO_HOLD_MARGIN=0.1 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/common/eco_timing.tcl
 	test -s $(TOP_ECO3)/6_1_fill.odb
 	cp $(TOP_ECO2)/6_1_fill.sdc $(TOP_ECO3)/6_1_fill.sdc

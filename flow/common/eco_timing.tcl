@@ -42,22 +42,6 @@ foreach line [split $slew_report "\n"] {
     dict set slow_pins $pin_name 1
   }
 }
-
-# With ECO_CAP_MARGIN, also take drivers within that fraction of their capacitance limit, because
-# the router may rip up and lengthen nets beside the ones that the round changes
-set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 0}]
-if {$cap_margin > 0} {
-  with_output_to_variable cap_report { report_check_types -max_capacitance -max_count 2000 -digits 4 }
-  set near 0
-  foreach line [split $cap_report "\n"] {
-    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+\S+\s+\((MET|VIOLATED)\)} $line -> pin_name limit load]
-        && $load > (1 - $cap_margin) * $limit} {
-      dict set slow_pins $pin_name 1
-      incr near
-    }
-  }
-  puts "Drivers within [expr {round($cap_margin * 100)}]% of their capacitance limit: $near"
-}
 foreach pin_name [dict keys $slow_pins] {
   set pin [get_pins -quiet $pin_name]
   if {$pin eq ""} {
@@ -70,7 +54,7 @@ foreach pin_name [dict keys $slow_pins] {
     }
     set bigger $stem[expr {2 * $drive}]
     if {[get_lib_cells -quiet */$bigger] ne ""} {
-      puts "Limit at $pin_name: [get_full_name $inst] to $bigger"
+      puts "Slew at $pin_name: [get_full_name $inst] to $bigger"
       replace_cell [get_full_name $inst] $bigger
     }
   }
