@@ -371,6 +371,8 @@ gave the sign-off voltage of every cell pin west of x 1,886 um to within
      - The worst rail (VSS at y 1,069.74 um) rises from 0.7 to 2.7 mV of
        local drop. The block's worst moves into the column, estimated at
        VDD 0.46% (was 0.37%) and VSS 0.50% (was 0.49%), against 0.7%.
+       *Closing run 2* measured VDD 0.368% and VSS 0.469%, with the worst
+       drop still in the east spine.
      - Sign-off IR of *Closing run 2*.
    * - DR-28
      - Spine rows that cross x 1,886 to 1,906 um lose their stacks there.
@@ -411,6 +413,7 @@ gave the sign-off voltage of every cell pin west of x 1,886 um to within
      - passes
      - No TopMetal2 or VDD_SW shape changes and the slice feeds stay. The
        estimated sums are VDD 0.52% and VSS 0.55%, or 0.65% and 0.69% at
-       1.25 times the power.
+       1.25 times the power. ``make ir-sum`` on *Closing run 2* gave VDD
+       0.432% and VSS 0.520%.
      - ``make layout-tm2``, ``make layout-vddsw``, sign-off LVS and ``make
        ir-sum`` on *Closing run 2*.

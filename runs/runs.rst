@@ -31,6 +31,10 @@ top route 3        routed, ECO  +0.079 (k)  0         +0.075 (k)  0           0 
 top route 4        routed, ECO  +0.504 (l)  0         +0.079 (l)  0           0 (l)  319,390
 closing, slice     routed, ECO  +0.244 (b)  0         +0.055 (b)  0           0 (g)  342,452
 closing, block     ECO 2        +0.523 (m)  0         +0.026 (m)  0           0 (m)  321,651
+column lane trial  routed       not read    n/a       not read    0           0 (n)  see record
+ECO 3 trial        ECO 3        +0.350 (o)  0         +0.094 (o)  0           -      see record
+closing 2, slice   routed, ECO  +0.244 (b)  0         +0.055 (b)  0           0 (g)  342,452
+closing 2, block   ECO 3        +0.602 (p)  0         +0.112 (p)  0           0 (p)  321,789
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -71,6 +75,16 @@ trunks; it fails only ``levels`` (the slice RTL changed after its views) and
 (m) From the block's whole sign-off of ECO round 2 with ``--record``,
 SIGNOFF PASS; hold at the fast corner; ``--release`` passed on the same
 database.
+
+(n) Router violations of one ``detailed_route`` call on the closing run's
+global route without the column's west via stacks; no antenna rounds, GDS or
+sign-off.
+
+(o) Sign-off timing alone (``--only timing``) of round 3 with the 20%
+capacitance margin, on the closing run's database; hold at the fast corner.
+
+(p) From the block's whole sign-off of ECO round 3 with ``--record``; hold at
+the fast corner; DRC by the kit's deck.
 
 Runs 1 to 7 of the slice used a stale netlist from the first RTL at
 ``PROB_W`` = 16 (see *Slice placement 8*), so only run 8 stands for the

@@ -15,16 +15,16 @@ aqm_slice,timed_endpoints,20952
 aqm_slice,wire_length_um,1.21754e+06
 aqm_top,bench_group_mpps,60.002
 aqm_top,bench_latency_cycles,12
-aqm_top,cell_area_um2,321651
+aqm_top,cell_area_um2,321789
 aqm_top,core_area_um2,7.40253e+06
 aqm_top,die_area_um2,7.49031e+06
-aqm_top,excepted_endpoints,6188
+aqm_top,excepted_endpoints,6204
 aqm_top,exceptions,21
-aqm_top,hold_slack_ns,0.025526
+aqm_top,hold_slack_ns,0.112465
 aqm_top,max_delays_ns,78.333
 aqm_top,period_ns,8.333
-aqm_top,power_mw,138.465
-aqm_top,setup_slack_ns,0.523462
+aqm_top,power_mw,138.195
+aqm_top,setup_slack_ns,0.601985
 aqm_top,synth_cells,10332
-aqm_top,timed_endpoints,27532
-aqm_top,wire_length_um,2.06501e+06
+aqm_top,timed_endpoints,27540
+aqm_top,wire_length_um,2.03691e+06

@@ -11,29 +11,32 @@ slices 2 and 3, which sit on the switched supply VDD_SW.
 
 ![Routed block](runs/aqm_top_final.png)
 
-The routed block (*Closing run*), with its wiring hidden: slices 0 and 1 on the west, the switched
+The routed block (*Closing run 2*), with its wiring hidden: slices 0 and 1 on the west, the switched
 slices 2 and 3 on the east, the spine and centre column of top logic between
 them, and the descriptor stages of groups 0 and 1 in the 40 um west channel.
 The routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-Release 1.0 is commit `5377de2`; later commits change only documents
-(`README.md`, `doc/integration.rst`) and the run records in `runs/`. Both levels are **signed off** by the *Closing run*, `make signoff` from a
-clean checkout (commit `248f114`, continued at `8486b8e` with the block's ECO
-round 2): the slice gives SIGNOFF PASS (29 checks) and the block SIGNOFF
-PASS (29 checks), in func, func_sw_off and shift at the
-slow, typical and fast corners, and every own check and its bad input behave
-as listed below but two, which are listed misses: flat timing and the check
-of the block's Liberty model. After it, `make handoff` built the hand-off views, and `signoff run --release` gave SIGNOFF PASS at both levels (slice 29 checks, block 30) on the same databases. The RTL changed once after its freeze, for
-the scrubber (see the specification, *RTL freeze*). Each figure below names
-the run that gave it; the run records are in `runs/`.
+Both levels are **signed off** by *Closing run 2*, `make signoff` from a clean
+checkout at commit `c48498d` with an empty build folder (3 h 14 min on 8
+threads): the slice gives SIGNOFF PASS (29 checks) and the block SIGNOFF PASS
+(29 checks, with `--record`), in func, func_sw_off and shift at the slow,
+typical and fast corners, and every own check and its bad input behave as
+listed below. Later commits change only documents and the run records in
+`runs/`, so the flow files equal those of `c48498d`. Against release 1.0
+(commit `5377de2`, the *Closing run*), the slice views leave out the SDC's
+port load, the column's west strap pair joins TopMetal2 alone, and the block
+has a third ECO round that repairs hold after the second. The RTL changed
+once after its freeze, for the scrubber (see the specification, *RTL
+freeze*). Each figure below names the run that gave it; the run records are
+in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | *Closing run*, bench workload runs |
+| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | *Closing run 2*, bench workload runs |
 | latency, slice / block | at most 10 / 14 cycles | 9 / 12, equal for every verdict | same |
-| slice mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | *Closing run* |
+| slice mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | *Closing run 2* |
 | block mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | same |
 | coverage, lines and branches | 90% at each level | slice 99.6% / 99.5%, block 99.8% / 99.1% | same |
 | slice cells, logic without buffers | about 18,000 | 17,738 at `PROB_W` = 12 | same |
@@ -44,51 +47,53 @@ the run that gave it; the run records are in `runs/`.
 | slice hold WNS, slow / fast | 0 or better | +0.222 / +0.055 ns | same |
 | slice DRC, LVS, antenna | clean | 0, pass, pass | same |
 | slice IR drop, power | 0.7% | 0.064% at 25.14 mW | same |
-| block global route, detailed route | 0 overflow, 0 violations | 0, 0 | same |
-| block setup WNS, slow / fast | 0 or better | +0.523 / +2.571 ns | same |
-| block hold WNS, slow / fast | 0 or better | +0.176 / +0.026 ns | same |
+| block global route, detailed route | 0 overflow, 0 violations | 0, 0 (detailed route 45 min, 2 h in the *Closing run*) | same |
+| block setup WNS, slow / fast | 0 or better | +0.602 / +2.797 ns | same |
+| block hold WNS, slow / fast | 0 or better | +0.374 / +0.112 ns | same |
 | block DRC, LVS | clean | 0, pass (VDD_SW reaches only slices 2 and 3) | same |
-| block clock latency, skew (slow) | (sign-off) | 2.943 ns, 0.596 ns | same |
-| block power | (workload) | 138.47 mW, each slice at 25.14 mW | same |
-| block IR drop | 0.7% per level | VSS 0.49%, VDD 0.37%, VDD_SW 0.12% (1.19%, 0.86%, 0.07% before the grid change, *Top route 3*) | same |
-| IR drop of both levels (`make ir-sum`) | 1.6% (2% at 1.25 times the power) | VSS 0.545%, VDD 0.438%, VDD_SW 0.181%; at 1.25 times the power 0.681%, 0.548%, 0.226% (scaled, since a static solution is linear in the current) | same |
-| flat timing across the hierarchy (`make flat-timing`) | 0 or better | setup +0.198 ns slow, +2.545 ns fast; hold +0.117 ns slow, -0.022 ns fast (miss, inside the top); across slice boundaries setup +0.360 ns, hold +0.119 ns fast | same |
+| block antenna, stricter deck of the tool notes | clean | 0 violations on the merged GDS | same |
+| block clock latency, skew (slow) | (sign-off) | 2.930 ns, 0.454 ns | same |
+| block power | (workload) | 138.19 mW, each slice at 25.14 mW | same |
+| block IR drop | 0.7% per level | VSS 0.469%, VDD 0.368%, VDD_SW 0.117% (1.19%, 0.86%, 0.07% before the grid change, *Top route 3*) | same |
+| IR drop of both levels (`make ir-sum`) | 1.6% (2% at 1.25 times the power) | VSS 0.520%, VDD 0.432%, VDD_SW 0.181%; at 1.25 times the power 0.650%, 0.540%, 0.226% (scaled, since a static solution is linear in the current) | same |
+| flat timing across the hierarchy (`make flat-timing`) | 0 or better | setup +0.005 ns slow, +2.769 ns fast; hold +0.152 ns slow, +0.027 ns fast; across slice boundaries setup +0.005 ns, hold +0.155 ns fast | same |
 | sign-off, slice / block | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | same |
 
 ### Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off passes at slice and top in func, func_sw_off and shift | slice SIGNOFF PASS (29 checks), block SIGNOFF PASS (29 checks), at the slow, typical and fast corners | *Closing run*: `signoff run` of both levels (`--record` at the block) |
-| static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.681%, VDD 0.548%, VDD_SW 0.226%, scaled from `make ir-sum` at the workload | *Closing run* |
-| LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Closing run* |
-| four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Closing run* |
-| the hand-off views are built | `make handoff`: 56 files in `build/handoff/` with `MANIFEST.csv`; `handoff-check-lef` passes at both levels and `handoff-check-lef-bad` fails as it should; `handoff-check-lib` misses by 0.9 ps (below) and `handoff-check-lib-bad` fails as it should | *Closing run* |
+| sign-off passes at slice and top in func, func_sw_off and shift | slice SIGNOFF PASS (29 checks), block SIGNOFF PASS (29 checks), at the slow, typical and fast corners | *Closing run 2*: `signoff run` of both levels (`--record` at the block) |
+| static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.650%, VDD 0.540%, VDD_SW 0.226%, scaled from `make ir-sum` at the workload | *Closing run 2* |
+| LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Closing run 2* |
+| four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Closing run 2* |
+| the hand-off views are built | HANDOFF_ROW | HANDOFF_RUN |
 
 ### Listed misses and weaknesses
 
-- `make flat-timing` fails on hold at the fast corner: -0.022 ns (TNS
-  -0.050 ns) from the input port `desc2_data[46]` to
-  `g_group[2].u_pipe.desc_data_pin[46]`, inside the top. Sign-off, which
-  reads the flow platform's copy of the cell Liberty (revision 0.1.3), reads
-  the block's fast hold at +0.026 ns; flat timing reads the kit's own file
-  (revision 0.1.4). ECO round 2 took that hold from +0.078 ns to +0.026 ns.
-- `make handoff-check-lib` fails: the block's Liberty model gives the
-  clock-to-output of `verdict1_data[6]` at 20 fF 10.9 ps below the block's
-  own timing at the fast corner, against a tolerance of 10 ps. The other
-  3,194 interface arcs there, and all 3,196 at the slow and typical corners,
-  are within it.
-- The slice's Liberty views are written with the SDC's 20 fF port load
-  counted into clock-to-output, which makes the block's setup on paths from
-  the slice pessimistic and its hold optimistic by 31 to 97 ps; flat timing,
-  with the slice netlist and parasitics, is the real figure there.
-- Detailed routing of the block crowds the corner where the spine meets the
-  column beside `u_slice1` (Metal5 shorts within 5 um of (1,860.5, 869.4) um),
-  and two guides-tiles iterations each take about half an hour on one thread.
-  It ends with 0 violations.
+- Flat timing passes with 5 ps of setup on the recovery check of slice 3's
+  reset, from `g_slice_reset[3].u_reset.stage2` through `_08137_`
+  (`sg13g2_a21o_1`, 1.33 ns at the slow corner) into the slice's reset tree.
+  The block's sign-off reads that arc from the slice view with +0.602 ns to
+  spare. Flat timing reads the kit's own cell Liberty (revision 0.1.4), which
+  is slower than the flow platform's copy (0.1.3) that sign-off reads.
+- In the *Closing run* the tree builder hung the registers of
+  `g_group[2].u_pipe` in the column on `clknet_6_57_0_clk_regs`, which ran
+  950 um from its branch buffer in the east spine, and clocked them 0.22 ns
+  after the block's mean at the fast corner, so their port paths needed hold
+  buffers. ECO round 2 routed that net again and clocked them 123 ps later
+  still (*ECO round 3 trial*). Round 3 now repairs hold after round 2, and
+  the tree's topology was not changed. It was not measured in *Closing run
+  2*.
+- ECO round 3 can leave a capacitance miss on a net that the router rips up
+  beside the ones it routes again: in its trial on the *Closing run*'s
+  database two `sg13g2_buf_1` drivers came back at 303 and 328 fF against
+  300 fF. *Closing run 2* met every limit. A 20% margin cured the trial at
+  0.2 ns of setup, and it is not in the flow.
+- HANDOFF_MISS
 
-`signoff/pending` is empty. The record of the *Closing run* gives the steps,
-their times and what was run again after ECO round 2.
+`signoff/pending` is empty. The records of *Closing run 2*, *Column lane
+trial* and *ECO round 3 trial* give the steps, their times and the causes.
 
 ## Tools
 
@@ -120,7 +125,7 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make bench`, `make mutants` | the function checks of both levels |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-eco`, `slice-views` | the slice flow, one stage each, each redone when its inputs change in content |
 | `make slice-figures`, `slice-supply-points`, `slice-image-final` | routed slice figures, the feed points of its IR run, its picture |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2` | the block flow on the slice's views; `top-eco2` mends what sign-off still finds after the timing ECO (clock slew at a register, capacitance), and its database is the signed-off block |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the block flow on the slice's views; `top-eco2` mends what sign-off still finds after the timing ECO (clock slew at a register, capacitance), `top-eco3` repairs hold on its extraction, and its database is the signed-off block |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
 | `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-top`, `upf-check`, `upf-check-place`, `upf-check-final`, `upf-check-final-bad` | the project's own function and power-intent checks |
 | `make flat-timing`, `clock-tree`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy, clock latency and skew, the IR sum of both levels |
