@@ -23,6 +23,15 @@ with ``--release``, and the block reads SIGNOFF PASS with 29 checks, run with
 ``--record``. The power grid is that of *Top route 4*, the first run with the
 grid that the specification describes.
 
+*Closing run 2* (commit ``c48498d``) builds the block again with three
+changes that you see at integration. The column's west TopMetal1 pair
+(x 1,889.80 to 1,905.80 um) joins the TopMetal2 straps alone, like the
+trunks, and has no via stack to the rows below. A third ECO round repairs
+hold, which adds 99 buffers inside the block. The slice's timing views leave
+out the SDC's port load. Outline, pins, taps, TopMetal2 straps and power
+intent do not change. The figures below stay those of the *Closing run*
+(release 1.0), and the README gives those of *Closing run 2*.
+
 Outline and placement
 ---------------------
 

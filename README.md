@@ -67,7 +67,7 @@ in `runs/`.
 | static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.650%, VDD 0.540%, VDD_SW 0.226%, scaled from `make ir-sum` at the workload | *Closing run 2* |
 | LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Closing run 2* |
 | four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Closing run 2* |
-| the hand-off views are built | HANDOFF_ROW | HANDOFF_RUN |
+| the hand-off views are built | `make handoff`: 56 files in `build/handoff/` with `MANIFEST.csv` (each marked `c48498d`, dirty for the renewed `runs/signoff.csv`); `handoff-check-lib` passes at the slow, typical and fast corners (3,196 interface arcs each) and `handoff-check-lib-bad` fails as it should; `handoff-check-lef` passes at both levels and `handoff-check-lef-bad` fails as it should | *Closing run 2*, after its sign-off with `--record` |
 
 ### Listed misses and weaknesses
 
@@ -90,7 +90,11 @@ in `runs/`.
   database two `sg13g2_buf_1` drivers came back at 303 and 328 fF against
   300 fF. *Closing run 2* met every limit. A 20% margin cured the trial at
   0.2 ns of setup, and it is not in the flow.
-- HANDOFF_MISS
+- The block's count of excepted endpoints moved from 6,188 to 6,204 with the
+  layout of *Closing run 2*, before any ECO round; its cause was not traced.
+- `doc/integration.rst` keeps the figures of the *Closing run* (release 1.0)
+  and names what *Closing run 2* changes at integration. Its figures were not
+  renewed, so no release was declared on *Closing run 2*.
 
 `signoff/pending` is empty. The records of *Closing run 2*, *Column lane
 trial* and *ECO round 3 trial* give the steps, their times and the causes.
