@@ -71,6 +71,15 @@ That run renewed the block's rows of ``runs/signoff.csv``.
    SIGNOFF PASS aqm_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
    SIGNOFF PASS aqm_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+After the record, ``signoff run --release`` on the same databases gave
+SIGNOFF PASS for the slice (29 checks, ``build/signoff/aqm_slice_release``)
+and for the block (30 checks with ``record``, ``build/signoff/aqm_top_release``).
+``make handoff`` then wrote 56 files with their manifest (4 min 14 s).
+``handoff-check-lib`` passed at the slow, typical and fast corners, 3,196
+interface arcs each, where the *Closing run* missed by 0.9 ps on one arc;
+``handoff-check-lef`` passed at both levels, and both bad inputs failed as
+they should.
+
 =========================  ======================  ======================
 figure                     slice                   block
 =========================  ======================  ======================

@@ -23,7 +23,8 @@ checkout at commit `c48498d` with an empty build folder (3 h 14 min on 8
 threads): the slice gives SIGNOFF PASS (29 checks) and the block SIGNOFF PASS
 (29 checks, with `--record`), in func, func_sw_off and shift at the slow,
 typical and fast corners, and every own check and its bad input behave as
-listed below. Later commits change only documents and the run records in
+listed below. On the same databases `signoff run --release` gave SIGNOFF
+PASS at both levels (slice 29 checks, block 30). Later commits change only documents and the run records in
 `runs/`, so the flow files equal those of `c48498d`. Against release 1.0
 (commit `5377de2`, the *Closing run*), the slice views leave out the SDC's
 port load, the column's west strap pair joins TopMetal2 alone, and the block
