@@ -69,9 +69,10 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export SCAN_OUT_BUFFER = sg13g2_buf_2
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 # 35 clusters of 7 spare cells: the top's logic lies in long narrow channels, and fewer clusters leave
 # logic cells more than 200 um from a spare (14 clusters: 475 um on the placed block of Closing run 2)
 export SPARE_CLUSTERS = 35

@@ -27,7 +27,7 @@ $(TOP_ECO3)/6_final.odb: $(TOP_ECO2)/6_final.odb $(TOP_STAMPS)/eco3.digest
 	test -s $(TOP_ECO3_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $(TOP_ECO3) $(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco3
 	rm -f $(TOP_ECO3)/6_1_fill.odb
-	ECO_DB=$(TOP_ECO2)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
+	ECO_DB=$(TOP_ECO2)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_DRV_FREE_PORTS=scan_mode ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
 	  ECO_SPEF_DIR=$(TOP_ECO3_SIGNOFF)/parasitics ECO_OUT=$(TOP_ECO3)/6_1_fill.odb ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco3 \
 	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=hold ECO_HOLD_MARGIN=0.1 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/common/eco_timing.tcl

@@ -97,7 +97,7 @@ $(TOP_ECO)/6_final.odb: $(TOP_RESULTS)/6_final.odb $(TOP_STAMPS)/eco.digest
 	test -s $(TOP_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	mkdir -p $(TOP_ECO) $(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco
 	rm -f $(TOP_ECO)/6_1_fill.odb
-	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
+	ECO_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=flow/aqm_top/aqm_top_flow.sdc ECO_DRV_FREE_PORTS=scan_mode ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
 	  ECO_SPEF_DIR=$(TOP_ECO_SIGNOFF)/parasitics ECO_OUT=$(TOP_ECO)/6_1_fill.odb ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco \
 	  FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 ECO_MODE=size ECO_SETUP_MARGIN=0.3 \
 	  openroad -no_init -threads $(TOP_THREADS) -exit flow/common/eco_timing.tcl

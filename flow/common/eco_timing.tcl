@@ -37,6 +37,15 @@ foreach inst [$block getInsts] {
 # Size up the drivers of pins over their slew or capacitance limit
 # repair_design sees only estimated parasitics and misses these on extracted nets.
 with_output_to_variable slew_report { report_check_types -max_slew -max_capacitance -violators }
+# The block's flow constraints hold scan_mode at 0, and the timer checks no limit on a constant net, so
+# the nets that carry scan_mode alone are read with it free as well (ECO_DRV_FREE_PORTS), as in shift.
+if {[info exists ::env(ECO_DRV_FREE_PORTS)]} {
+  set free_ports [get_ports $::env(ECO_DRV_FREE_PORTS)]
+  unset_case_analysis $free_ports
+  with_output_to_variable free_report { report_check_types -max_slew -max_capacitance -violators }
+  append slew_report "\n" $free_report
+  set_case_analysis 0 $free_ports
+}
 set slow_pins [dict create]
 foreach line [split $slew_report "\n"] {
   if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
