@@ -146,11 +146,21 @@ there to repair:
   scripts.
 - *Gated branches after routing.* The worst setup path, -0.533 ns, runs from
   ``g_group[1].u_pipe`` in the column into ``g_group[1].u_counters`` behind
-  its clock gate. The gate's branch reaches the counter registers at 2.53 ns
-  and the column tap's registers at 2.97 ns, so the balance, which ran with
-  placement parasitics at the tree stage, left the gated branch 0.44 ns
-  early after routing. ECO round 1 sized the path's cells and kept -0.53 ns.
-  Not fixed.
+  its clock gate, and sign-off read the gate's branch 0.44 ns before the
+  column tap's registers. This was first put down to the balance, which ran
+  with placement parasitics. It is not: the same sign-off found 146 nets with
+  no parasitics (``parasitics``), and they are the trunk, tap, gate, leaf and
+  delay nets whose names clashed with their buffers' (``clk_leaf_west_4_1``,
+  ``slice_reset_branch0`` and 141 more). Every branch ran through such nets
+  with their wire left out, so neither that path nor the 0.831 ns skew
+  measures the tree. Read again after the run on the same routed database:
+  with the flow's estimate from global routing, the branch means of the
+  top's registers lie between 2.985 and 3.255 ns (5% derate in), the gated
+  branches 0.05 to 0.2 ns before the column taps, against 2.975 to 3.147 ns
+  with placement parasitics at the tree stage. The flow's own extraction of
+  the routed database is no help here, as its SPEF names the same nets
+  ambiguously. The name fix (``5f3d1a7``) removes the cause; the routed skew
+  is measured in the next run.
 - *Moved reset synchronizers.* The synchronizers are placed beside the slice
   pins after the scan chains were stitched, so ``stage2`` of slice 3 still
   drives its chain successor far away: 313.4 fF against 300 fF, and the
@@ -178,9 +188,9 @@ gave 6,154 on both databases of the earlier runs, and the 8 more are the
 reset pins of the two synchronizers that the ``keep`` attribute no longer
 lets synthesis merge, each under the maximum and the hold bound of
 ``shift``. Sign-off reads the top's clock latency at 2.600 ns and its skew
-at 0.831 ns, against 2.930 and 0.454 ns in *Closing run 2*: the gated
-counter branches, 0.44 ns early after routing, set that skew, so the trunk
-does not yet meet its 0.3 ns aim on a routed block.
+at 0.831 ns, against 2.930 and 0.454 ns in *Closing run 2*; with 146 clock
+and reset nets unextracted (above) these two figures do not measure the
+tree.
 
 Not run
 -------

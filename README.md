@@ -93,16 +93,20 @@ in `runs/`.
   the spare maps and `signoff run --release` have not run.
 - In *Release run 1* the block routed on the new flow (global route 0
   overflow, detailed route 0 violations in 35 min), but its sign-off before
-  the ECO rounds found faults that the flow must still fix: the clock
-  gates' branches of the counters reach their registers 0.44 ns before the
-  column's after routing (setup -0.533 ns, which ECO sizing cannot repair,
-  and a skew of 0.831 ns over the top's registers in sign-off, against
-  0.454 ns in *Closing run 2*);
+  the ECO rounds found faults that the flow must still fix. Its skew of
+  0.831 ns and setup of -0.533 ns into the gated counters rest on 146 clock
+  and reset nets that sign-off read without parasitics, because their names
+  clashed with their buffers' (fixed in `5f3d1a7`), so they do not measure
+  the tree; the estimate from global routing puts the branch means within
+  0.27 ns of each other. The other faults:
   the reset synchronizers, moved beside the slice pins after the scan
   chains were stitched, drive their far chain successors (313 fF against
-  300 fF, 3.06 ns slew behind them); and output hold on `verdict2_data[9]`
-  misses by up to 30 ps before hold repair. A fourth fault, nets named like
-  their buffers, which stopped sign-off's netlist reader, is fixed.
+  300 fF, 3.06 ns slew behind them), and the net of `~scan_mode` into the
+  four reset gates crosses the die unrepaired (488 fF in shift), both now
+  addressed in the flow and not yet signed off; and output hold on
+  `verdict2_data[9]` misses by up to 30 ps before hold repair. The fault of
+  nets named like their buffers, which also stopped sign-off's netlist
+  reader, is fixed.
 - The west channel has little routing margin. In *Release run 1* the tree
   builder's tree overflowed global routing by one or two tracks on 28 edges
   of group 1's stage window; without the top's spares, or with the older
