@@ -156,7 +156,7 @@ there to repair:
   measures the tree. Read again after the run on the same routed database:
   with the flow's estimate from global routing, the branch means of the
   top's registers lie between 2.985 and 3.255 ns (5% derate in), the gated
-  branches 0.05 to 0.2 ns before the column taps, against 2.975 to 3.147 ns
+  branches 0.05 to 0.2 ns before the column taps, against 2.970 to 3.159 ns
   with placement parasitics at the tree stage. The flow's own extraction of
   the routed database is no help here, as its SPEF names the same nets
   ambiguously. The name fix (``5f3d1a7``) removes the cause; the routed skew
