@@ -149,11 +149,45 @@ foreach side {max min} {
     [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
+# Reset into each slice
+# The recovery and removal checks that the reset reaches through each slice's rst_n pin
+set reset_margin {max "" min ""}
+foreach slice $slices {
+  set pin [get_pins -quiet $slice/rst_n]
+  if {[llength $pin] != 1} {
+    puts "flat: $slice/rst_n is missing"
+    puts "flat: FAIL"
+    exit 1
+  }
+  foreach side {max min} {
+    set path_ends [find_timing_paths -path_delay $side -through $pin -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      puts "flat: no [dict get {max recovery min removal} $side] path through $slice/rst_n"
+      continue
+    }
+    set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+    puts [format "flat: reset into %s, %s slack %.3f ns at %s" $slice [dict get {max recovery min removal} $side] \
+      $slack [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
+    if {[dict get $reset_margin $side] eq "" || $slack < [dict get $reset_margin $side]} {
+      dict set reset_margin $side [format %.3f $slack]
+    }
+  }
+}
+
+# Compare with the 0.1 ns goal of release 1.1
+foreach {name value} [list setup $setup_wns hold $hold_wns "reset recovery" [dict get $reset_margin max] \
+    "reset removal" [dict get $reset_margin min]] {
+  if {$value ne ""} {
+    puts [format "flat: goal of 0.1 ns, %s %.3f ns: %s" $name $value [expr {$value >= 0.1 ? "met" : "not met"}]]
+  }
+}
+
 # One row of the table
 set row [open $out/${mode}_${corner}_$cells.csv w]
 puts $row [join [list $mode $corner $cells \
   [format %.3f $setup_wns] [format %.3f $setup_tns] [format %.3f $hold_wns] [format %.3f $hold_tns] \
-  [dict get $crossing max] [dict get $crossing min] [expr {$top_spef eq "" ? "none" : $top_spef}] $slice_spef] ,]
+  [dict get $crossing max] [dict get $crossing min] [dict get $reset_margin max] [dict get $reset_margin min] \
+  [expr {$top_spef eq "" ? "none" : $top_spef}] $slice_spef] ,]
 close $row
 
 if {$setup_wns < 0 || $hold_wns < 0} {

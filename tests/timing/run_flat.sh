@@ -77,7 +77,7 @@ for corner in slow fast; do
 done
 
 # Gather the table
-echo "mode,corner,cells,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,boundary_setup_ns,boundary_hold_ns,top_spef,slice_spef" > "$table"
+echo "mode,corner,cells,setup_wns_ns,setup_tns_ns,hold_wns_ns,hold_tns_ns,boundary_setup_ns,boundary_hold_ns,reset_recovery_ns,reset_removal_ns,top_spef,slice_spef" > "$table"
 for cells in platform kit; do
   for mode in func func_sw_off shift; do
     for corner in slow fast; do
