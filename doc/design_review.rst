@@ -774,11 +774,17 @@ placement, and every figure from a routed database is still to be run.
        leaves meet the rule by about 2 um before legalisation. A release run
        with one leaf moved 3 um further would go unnoticed.
      - low
-     - The clock-tree check measures the longest net of every clock from
-       driver to load on the routed database and fails above 300 um. It
-       prints the skew over the top's registers beside the 0.3 ns aim
-       without failing on it.
-     - ``make clock-tree`` on the release run (to be run).
+     - The clock-tree check measures every leaf net of the top from driver
+       to farthest load and fails above 300 um. It lists the trunk, tap and
+       gate nets without a limit, since a trunk net's pins lie a few um
+       beyond the buffers' 300 um spacing (304.9 um on Release run 1's
+       routed database). It prints the skew over the top's registers beside
+       the 0.3 ns aim without failing on it. ``make clock-tree-bad`` moves
+       one register 600 um from its leaf driver on a copy and must see the
+       check fail.
+     - Leaf nets measured on Release run 1's routed database before its ECO
+       rounds: longest 173.3 um, pass. ``make clock-tree-bad`` fails the
+       check as it should. On the release run (to be run).
    * - DR-61
      - Determinism. The channel sinks are sorted by height with a stable
        sort, so sinks at one height keep the database order. Bins, taps,

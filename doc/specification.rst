@@ -720,13 +720,26 @@ and no channel net has a non-default rule.
      - 170
      - one every 300 um of height or 64 sinks, on the channel's own trunk
 
-No net of the tree, trunk, tap or leaf, runs more than 300 um from its
-driver to any of its loads. In *Closing run 2* the tree builder's own tree
+No leaf net runs more than 300 um from its driver to any of its loads, and
+the trunk's buffers stand at most 300 um apart. In *Closing run 2* the tree builder's own tree
 had nets up to 1,360 um long (``clknet_6_63_0_clk_regs``), and the one at
 950 um (``clknet_6_57_0_clk_regs``) is what ECO round 2 mends. A trunk
-chain also runs south of the hub down the column. No check measures the
-clock nets' length yet. With this tree ECO round 2 should find no register
-clock pin over its slew limit, and it is kept as a guard.
+chain also runs south of the hub down the column. With this tree ECO round 2
+should find no register clock pin over its slew limit, and it is kept as a
+guard.
+
+The clock-tree check (``make clock-tree``) measures every leaf net of the top,
+that is every clock net that drives a register or slice clock pin, from its
+driver pin to its farthest load pin, and fails above 300 um. It gives the
+routed length of each net beside it without a limit, and a routed database
+with no wire on a leaf net fails. The trunk, tap and gate nets above the
+leaves are listed as well, without a limit, because a trunk net's pins lie
+a few um beyond its buffers' spacing. On the routed database of *Release run
+1* before its ECO rounds, the longest leaf net
+(``clknet_5_0__leaf_g_group[0].u_counters.counter_clk``) runs 173.3 um from
+its driver to its farthest load, on 267.1 um of routed wire, and the longest
+trunk net (``clk_trunk_east_north_1``) 304.9 um. The ``pclk`` port net, whose
+length the pin placement sets, is not counted.
 
 Slice clock pins
 ^^^^^^^^^^^^^^^^

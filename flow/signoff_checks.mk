@@ -13,9 +13,13 @@ IR_WORK := build/own_checks/ir_sum
 flat-timing:
 	tests/timing/run_flat.sh $(TOP_STAGE)
 
-# clock insertion and skew of the slice and the top at both corners
+# clock insertion and skew of the slice and the top at both corners, and the length of their leaf nets
 clock-tree:
 	tests/timing/run_clock_tree.sh $(TOP_STAGE)
+
+# The length check must reject a copy of the top with one register moved 600 um from its leaf driver
+clock-tree-bad:
+	tests/timing/clock_tree_bad.sh $(TOP_STAGE)
 
 # both levels' worst IR drop added for each rail, against 1.6% at the workload's power
 ir-sum:
@@ -42,4 +46,4 @@ ir-sum-bad:
 ir-cases:
 	python3 tests/power/make_ir_cases.py
 
-.PHONY: flat-timing clock-tree ir-sum ir-sum-bad ir-cases
+.PHONY: flat-timing clock-tree clock-tree-bad ir-sum ir-sum-bad ir-cases

@@ -158,4 +158,15 @@ foreach row $rows {
     [format %.3f $earliest] [format %.3f $latest] [format %.3f $spread] $mean_text] ,]
 }
 close $output
+
+# Compare the top's register skew at the slow corner with the 0.3 ns aim of its tree, without judging it
+if {$level eq "aqm_top" && $corner eq "slow"} {
+  foreach row $rows {
+    lassign $row clock group count earliest latest spread
+    if {$clock eq "clk" && $group eq "registers"} {
+      puts [format "clock: aim of 0.3 ns over the top's registers, skew %.3f ns: %s" $spread \
+        [expr {$spread <= 0.3 ? "met" : "not met"}]]
+    }
+  }
+}
 puts "clock: PASS"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock insertion and skew of both levels
+# Clock insertion, skew and leaf net length of both levels
 #   run_clock_tree.sh [final|cts|place]
 set -euo pipefail
 
@@ -8,9 +8,13 @@ top_stage=${1:-final}
 work=build/own_checks/clock_tree
 mkdir -p "$work"
 rm -f "$work"/*.csv
-slice_db=build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.odb
+
+# Pick the inputs, which the environment can point at copies
+slice_db=${CLOCK_SLICE_DB:-build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.odb}
+slice_views=${CLOCK_SLICE_VIEWS:-build/aqm_slice/views}
 top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
 table=$work/clock_tree.csv
+leaf_table=$work/clock_leaf_nets.csv
 start=$SECONDS
 
 # Find the parasitics of a database at one corner, sign-off's own extraction first
@@ -31,6 +35,7 @@ case $top_stage in
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "clock: unknown top stage $top_stage"; exit 1 ;;
 esac
+top_db=${CLOCK_TOP_DB:-$top_db}
 if [[ $top_stage != final ]]; then
   echo "clock: the top is taken from $top_db with wires estimated from placement, so its figures are not sign-off figures"
 fi
@@ -53,7 +58,7 @@ for level in aqm_slice aqm_top; do
     fi
     status=0
     CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_SPEF=$spef \
-      CLOCK_SLICE_VIEWS=build/aqm_slice/views CLOCK_TABLE=$work/${level}_$corner.csv \
+      CLOCK_SLICE_VIEWS=$slice_views CLOCK_TABLE=$work/${level}_$corner.csv \
       openroad -no_init -threads 4 -exit tests/timing/clock_tree.tcl > "$work/${level}_$corner.log" 2>&1 || status=$?
     grep "^clock:" "$work/${level}_$corner.log" | grep -v "^clock: \(measuring\|PASS\)" || true
     if [[ $status -ne 0 ]]; then
@@ -61,6 +66,22 @@ for level in aqm_slice aqm_top; do
       failed+=("$level/$corner")
     fi
   done
+done
+
+# Measure the leaf nets of each level, which needs no parasitics
+for level in aqm_slice aqm_top; do
+  database=$([[ $level == aqm_slice ]] && echo "$slice_db" || echo "$top_db")
+  stage=$([[ $level == aqm_slice ]] && echo final || echo "$top_stage")
+  echo "clock: measuring the leaf nets of $level"
+  status=0
+  CLOCK_LEVEL=$level CLOCK_STAGE=$stage CLOCK_DB=$database CLOCK_SLICE_VIEWS=$slice_views \
+    CLOCK_LEAVES=$work/${level}_leaf_nets.csv \
+    openroad -no_init -threads 4 -exit tests/timing/clock_length.tcl > "$work/${level}_length.log" 2>&1 || status=$?
+  grep "^clock:" "$work/${level}_length.log" | grep -v "^clock: PASS" || true
+  if [[ $status -ne 0 ]]; then
+    tail -3 "$work/${level}_length.log"
+    failed+=("$level/length")
+  fi
 done
 
 # Gather the table
@@ -74,6 +95,16 @@ for level in aqm_slice aqm_top; do
 done
 echo "clock: table $table"
 sed 's/,,/,-,/g; s/,$/,-/' "$table" | column -t -s,
+
+# Gather the longest leaf nets
+echo "level,net,clock,driver,sinks,loads,driver_to_load_um,routed_um" > "$leaf_table"
+for level in aqm_slice aqm_top; do
+  if [[ -f $work/${level}_leaf_nets.csv ]]; then
+    tail -n +2 "$work/${level}_leaf_nets.csv" >> "$leaf_table"
+  fi
+done
+echo "clock: longest leaf nets $leaf_table"
+cut -d, -f1-3,5- "$leaf_table" | sed 's/,,/,-,/g; s/,$/,-/' | column -t -s,
 echo "clock: $((SECONDS - start)) s"
 if [[ ${#failed[@]} -gt 0 ]]; then
   echo "clock: failed for ${failed[*]}"
