@@ -1141,4 +1141,8 @@ synchronizers of slices that share their reset inputs (slices 0 and 1, and
 slices 2 and 3), so one gate in the centre column drove the resets of two
 slices across the spine, against the rule in *Resets* that each slice has
 its own synchronizer. With the attribute the four synchronizers stay apart,
-and the flow places each beside its slice's ``rst_n`` pin.
+and the flow places each beside its slice's ``rst_n`` pin after global
+placement. The scan chains are stitched before that move, so the flow then
+takes each synchronizer's pair of flops out of its chain and puts it back
+after the scan flop nearest to its new place, and removes any placement
+buffer between the pair and its reset gate.
