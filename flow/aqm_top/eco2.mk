@@ -5,7 +5,7 @@ TOP_ECO2_SIGNOFF := build/signoff/aqm_top_eco_eco
 TOP_ECO2_INPUTS := flow/aqm_top/post_eco.tcl flow/aqm_top/eco2.mk
 TOP_POST_ECO = POST_ECO_DB=$(TOP_ECO)/6_final.odb POST_ECO_OUT=$(TOP_ECO2)/6_1_fill.odb \
 	POST_ECO_REPORTS=$(TOP_WORK)/reports/ihp-sg13g2/aqm_top/eco2 POST_ECO_SPEF_DIR=$(TOP_ECO2_SIGNOFF)/parasitics \
-	POST_ECO_SDC=constraints/aqm_top_func.sdc POST_ECO_CLOCK_SLEW_PS=150 POST_ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
+	POST_ECO_SDC=constraints/aqm_top_func.sdc POST_ECO_CLOCK_SLEW_PS=150 POST_ECO_SETUP_MARGIN=0.3 POST_ECO_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/aqm_slice_CORNER.lib \
 	FASTROUTE_TCL=flow/aqm_top/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1
 
 # redone when its script changes in content

@@ -153,12 +153,41 @@ foreach line [split $report "\n"] {
 }
 utl::info FLW 988 "Drivers over their capacitance limit at the slow corner: [llength $resized]"
 
+# Repair the setup paths that still miss at the slow corner
+# In Release run 2 round 1 left g_group[0].u_pipe.verdict_data[6] to g_group[0].u_counters.count[31] at
+# -0.87 ns: the flow's extraction had read the two long nets of that path 40% lighter than sign-off does,
+# and no larger nor3 exists for sizing alone. The repair keeps every pin and clone as it is, so that only
+# new and resized cells change their nets, and aims at a margin for the nets that it estimates.
+set setup_margin $::env(POST_ECO_SETUP_MARGIN)
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set repair_setup [expr { $setup_slack < 0 }]
+utl::info FLW 991 [format "Setup WNS at the slow corner before the repair %.3f ns" $setup_slack]
+
 # Reconnect, legalize the new and resized cells alone, and route the touched nets again
-if { [llength $moves] || [llength $resized] } {
+if { [llength $moves] || [llength $resized] || $repair_setup } {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
+  if { $repair_setup } {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+    set repaired 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
+        if { [lsearch -exact $resized $inst] < 0 } {
+          lappend resized $inst
+        }
+        incr repaired
+      }
+    }
+    utl::info FLW 992 "Cells added or resized by the setup repair: $repaired"
+  }
   set touched [dict create]
   foreach move $moves {
     lassign $move iterm net leaf_net
