@@ -153,41 +153,96 @@ foreach line [split $report "\n"] {
 }
 utl::info FLW 988 "Drivers over their capacitance limit at the slow corner: [llength $resized]"
 
-# Repair the setup paths that still miss at the slow corner
+# Speed up the slow stages of the setup paths that still miss at the slow corner
 # In Release run 2 round 1 left g_group[0].u_pipe.verdict_data[6] to g_group[0].u_counters.count[31] at
-# -0.87 ns: the flow's extraction had read the two long nets of that path 40% lighter than sign-off does,
-# and no larger nor3 exists for sizing alone. The repair keeps every pin and clone as it is, so that only
-# new and resized cells change their nets, and aims at a margin for the nets that it estimates.
-set setup_margin $::env(POST_ECO_SETUP_MARGIN)
+# -0.87 ns: the flow's extraction had read the two long nets of that path 40% lighter than sign-off does.
+# Round 1 sizes only the cells after the launch register, and the resizer's own repair stops on a routed
+# block (RSZ-0074, no global route to rebuffer from). So each stage over 0.3 ns goes up one size, the
+# launch register too, and a stage with no larger size gets a buffer beside it for all its loads.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set repair_setup [expr { $setup_slack < 0 }]
 utl::info FLW 991 [format "Setup WNS at the slow corner before the repair %.3f ns" $setup_slack]
+set buffered {}
+if { $setup_slack < 0 } {
+  # Choose every change first, because an edit of the netlist frees the paths found before it
+  set stage_limit 0.3
+  set changes [dict create]
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach endpoint $endpoints {
+    # Read the path's points before any other query, which would free them
+    set path_end [find_timing_paths -path_delay max -to [get_pins $endpoint]]
+    set points {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      lappend points [list [get_full_name $pin] [get_property $point arrival] [get_property $pin direction]]
+    }
+
+    # The points begin at the launch register's output, so its stage counts from its clock pin
+    set previous ""
+    set start_cell [get_cells -quiet -of_objects [get_pins -quiet [lindex $points 0 0]]]
+    if { $start_cell ne "" } {
+      set clock_pin [get_pins -quiet [get_full_name $start_cell]/CLK]
+      if { $clock_pin ne "" } {
+        set previous [get_property $clock_pin arrival_max_rise]
+      }
+    }
+    foreach point $points {
+      lassign $point pin_name arrival direction
+      set inst [get_cells -quiet -of_objects [get_pins -quiet $pin_name]]
+      if { $previous ne "" && $inst ne "" && $direction eq "output" && $arrival - $previous > $stage_limit } {
+        set name [get_full_name $inst]
+        set db_inst [sta::sta_to_db_inst $inst]
+        set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+        set stage [expr { $arrival - $previous }]
+        if { ![dict exists $changes $name] && ![[$db_inst getMaster] isBlock] && ![$db_inst isDoNotTouch] && ![$net isDoNotTouch] } {
+          set ref [get_property $inst ref_name]
+          set bigger [larger_cell $ref]
+          if { $bigger ne "" } {
+            dict set changes $name [list size $bigger $stage]
+          } elseif { ![regexp {^sg13g2_(buf|inv)_} $ref] && $stage > 3 * $stage_limit } {
+            # A slow stage of the largest size drives a long net: drive the net from a buffer beside it
+            dict set changes $name [list buffer $pin_name $stage]
+          }
+        }
+      }
+      set previous $arrival
+    }
+  }
+
+  # Apply them
+  dict for {name change} $changes {
+    lassign $change kind what stage
+    set db_inst [sta::sta_to_db_inst [get_cells $name]]
+    set ref [[$db_inst getMaster] getName]
+    if { $kind eq "size" } {
+      puts [format "Setup: %s %s to %s, stage %.3f ns" $name $ref $what $stage]
+      replace_cell $name $what
+      lappend resized $db_inst
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $what]] -filter "direction == input"]
+      lassign [$db_inst getLocation] x y
+      set count [llength $buffered]
+      puts [format "Setup: %s %s has no larger size, so post_eco_setup_%d drives its %d loads, stage %.3f ns" \
+        $name $ref $count [llength $loads] $stage]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]] \
+        -buffer_name post_eco_setup_$count -net_name post_eco_setup_net_$count
+      # The buffer drives the loads now, whatever name it was given
+      lappend buffered [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    }
+  }
+  set resized [lsort -unique $resized]
+  utl::info FLW 992 "Setup repair: [llength $resized] cells sized in all, [llength $buffered] buffers added"
+}
+set new_leaves [concat $new_leaves $buffered]
 
 # Reconnect, legalize the new and resized cells alone, and route the touched nets again
-if { [llength $moves] || [llength $resized] || $repair_setup } {
+if { [llength $moves] || [llength $resized] || [llength $buffered] } {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
-  if { $repair_setup } {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning \
-      -skip_buffer_removal -verbose
-    set repaired 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } {
-        if { [lsearch -exact $resized $inst] < 0 } {
-          lappend resized $inst
-        }
-        incr repaired
-      }
-    }
-    utl::info FLW 992 "Cells added or resized by the setup repair: $repaired"
-  }
   set touched [dict create]
   foreach move $moves {
     lassign $move iterm net leaf_net
