@@ -153,32 +153,40 @@ foreach line [split $report "\n"] {
 }
 utl::info FLW 988 "Drivers over their capacitance limit at the slow corner: [llength $resized]"
 
-# Speed up the slow stages of the setup paths that still miss at the slow corner
+# Speed up the slow stages of the setup paths within the margin at the slow corner
 # In Release run 2 round 1 left g_group[0].u_pipe.verdict_data[6] to g_group[0].u_counters.count[31] at
 # -0.87 ns: the flow's extraction had read the two long nets of that path 40% lighter than sign-off does.
 # Round 1 sizes only the cells after the launch register, and the resizer's own repair stops on a routed
 # block (RSZ-0074, no global route to rebuffer from). So each stage over 0.3 ns goes up one size, the
-# launch register too, and a stage with no larger size gets a buffer beside it for all its loads.
+# launch register too, and a stage with no larger size gets a buffer beside it for all its loads. The paths
+# within the margin are taken as well, because a change can load a near path: a single pass of this left
+# one new miss of -0.038 ns on Release run 2's database.
+set setup_margin $::env(POST_ECO_SETUP_MARGIN)
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 991 [format "Setup WNS at the slow corner before the repair %.3f ns" $setup_slack]
 set buffered {}
-if { $setup_slack < 0 } {
+if { $setup_slack < $setup_margin } {
   # Choose every change first, because an edit of the netlist frees the paths found before it
   set stage_limit 0.3
   set changes [dict create]
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin] {
     lappend endpoints [get_full_name [get_property $path_end endpoint]]
   }
+  set paths {}
   foreach endpoint $endpoints {
-    # Read the path's points before any other query, which would free them
-    set path_end [find_timing_paths -path_delay max -to [get_pins $endpoint]]
-    set points {}
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      lappend points [list [get_full_name $pin] [get_property $point arrival] [get_property $pin direction]]
+    # Read the points of up to five paths to the endpoint before any other query, which would free them
+    foreach path_end [find_timing_paths -path_delay max -to [get_pins $endpoint] -group_path_count 5 \
+        -endpoint_path_count 5 -slack_max $setup_margin] {
+      set points {}
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        lappend points [list [get_full_name $pin] [get_property $point arrival] [get_property $pin direction]]
+      }
+      lappend paths $points
     }
-
+  }
+  foreach points $paths {
     # The points begin at the launch register's output, so its stage counts from its clock pin
     set previous ""
     set start_cell [get_cells -quiet -of_objects [get_pins -quiet [lindex $points 0 0]]]
