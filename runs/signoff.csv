@@ -1,30 +1,30 @@
 name,figure,value
 aqm_slice,bench_group_mpps,60
 aqm_slice,bench_latency_cycles,9
-aqm_slice,cell_area_um2,344845
+aqm_slice,cell_area_um2,344339
 aqm_slice,core_area_um2,1.50368e+06
 aqm_slice,die_area_um2,1.56181e+06
 aqm_slice,excepted_endpoints,0
 aqm_slice,exceptions,4
-aqm_slice,hold_slack_ns,0.067591
+aqm_slice,hold_slack_ns,0.036256
 aqm_slice,period_ns,8.333
-aqm_slice,power_mw,25.2603
-aqm_slice,setup_slack_ns,0.279081
-aqm_slice,synth_cells,19371
-aqm_slice,timed_endpoints,20952
-aqm_slice,wire_length_um,1.21754e+06
+aqm_slice,power_mw,25.1528
+aqm_slice,setup_slack_ns,0.268539
+aqm_slice,synth_cells,19179
+aqm_slice,timed_endpoints,20766
+aqm_slice,wire_length_um,1.23224e+06
 aqm_top,bench_group_mpps,60.002
 aqm_top,bench_latency_cycles,12
-aqm_top,cell_area_um2,321789
+aqm_top,cell_area_um2,314303
 aqm_top,core_area_um2,7.40253e+06
 aqm_top,die_area_um2,7.49031e+06
-aqm_top,excepted_endpoints,6204
+aqm_top,excepted_endpoints,6162
 aqm_top,exceptions,21
-aqm_top,hold_slack_ns,0.112465
+aqm_top,hold_slack_ns,0.091711
 aqm_top,max_delays_ns,78.333
 aqm_top,period_ns,8.333
-aqm_top,power_mw,138.195
-aqm_top,setup_slack_ns,0.601985
-aqm_top,synth_cells,10332
-aqm_top,timed_endpoints,27540
-aqm_top,wire_length_um,2.03691e+06
+aqm_top,power_mw,133.668
+aqm_top,setup_slack_ns,0.325779
+aqm_top,synth_cells,10193
+aqm_top,timed_endpoints,27543
+aqm_top,wire_length_um,2.02519e+06

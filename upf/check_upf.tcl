@@ -98,7 +98,8 @@ foreach slice {2 3} {
         incr diodes
         continue
       }
-      if {[[$cell getMaster] getName] ne "sg13g2_and2_1" || $load_pin ne "A"
+      # A clamp is an AND2 of any drive: the flow sizes those whose outputs run far from their slice pin
+      if {![string match "sg13g2_and2_*" [[$cell getMaster] getName]] || $load_pin ne "A"
           || ![string match "u_clamp$slice.*" [$cell getName]]} {
         puts "upf: FAIL u_slice$slice/$pin drives [$cell getName]/$load_pin, which is no clamp"
         incr failures
