@@ -91,6 +91,15 @@ production block carries and fixes the findings of the release review.
   that the RTL names, so the count of excepted endpoints no longer moves with
   the antenna diodes that routing adds.
 - The ECO rounds buffer the loads of a slow driver that has no larger size.
+- After global placement each reset synchronizer is relinked into the scan
+  chain beside its new place, and each isolation clamp of slices 2 and 3 is
+  placed beside its slice pin, since the net from the pin to the clamp is
+  held from repair.
+- Placement repair and the ECO rounds' slew and capacitance pass read the
+  nets that carry ``scan_mode`` alone with ``scan_mode`` free, as in shift.
+- ECO round 2 sizes and buffers the slow stages of the setup paths within
+  0.3 ns on sign-off's extraction, launch registers included, because the
+  flow reads long nets lighter than sign-off does.
 
 The commit, the run and what stays open are added when the release run has
 passed.

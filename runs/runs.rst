@@ -38,6 +38,8 @@ closing 2, block   ECO 3        +0.602 (p)  0         +0.112 (p)  0           0 
 release 1, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 (g)  344,339
 trunk trial        global rt.   +0.063 (q)  n/a       +0.060 (q)  0           -      see record
 release 1, block   routed       -0.533 (r)  -2.55     -0.030 (r)  0           0 (r)  312,334
+release 2, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 (g)  344,339
+release 2, block   ECO 3        +0.326 (s)  0         +0.092 (s)  0           0 (s)  314,303
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -101,3 +103,7 @@ trial*).
 (``build/signoff/aqm_top_base_full`` of *Release run 1*): SIGNOFF FAIL, with
 the faults that its record lists; hold is output hold at the fast corner;
 DRC by the kit's deck, 0 violations; LVS passed.
+
+(s) From the block's whole sign-off of ECO round 3 with ``--record`` in
+*Release run 2*, SIGNOFF PASS; hold at the fast corner; DRC by the kit's
+deck.

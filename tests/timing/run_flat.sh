@@ -88,7 +88,7 @@ for cells in platform kit; do
   done
 done
 echo "flat: table $table"
-cut -d, -f1-9 "$table" | column -t -s,
+cut -d, -f1-11 "$table" | column -t -s,
 echo "flat: $((SECONDS - start)) s"
 if [[ ${#failed[@]} -gt 0 ]]; then
   echo "flat: failed in ${failed[*]}"
