@@ -783,8 +783,9 @@ placement, and every figure from a routed database is still to be run.
        one register 600 um from its leaf driver on a copy and must see the
        check fail.
      - Leaf nets measured on Release run 1's routed database before its ECO
-       rounds: longest 173.3 um, pass. ``make clock-tree-bad`` fails the
-       check as it should. On the release run (to be run).
+       rounds: longest 173.3 um, pass. On Release run 2's signed-off block:
+       472 leaf nets, longest 210.7 um, pass; skew 0.311 ns against the
+       0.3 ns aim. ``make clock-tree-bad`` fails the check as it should.
    * - DR-61
      - Determinism. The channel sinks are sorted by height with a stable
        sort, so sinks at one height keep the database order. Bins, taps,

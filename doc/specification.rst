@@ -811,8 +811,12 @@ placement, the project's clock-tree check measures (*Trunk channel trial*):
      - 28 edges
      - 0
 
-These are estimates, and the routed figures must come from a run to GDS.
-The least insertion delay is set by the slice branches: a slice pin is
+These are estimates. On the routed and signed-off block of *Release run 2*
+the skew over the top's registers is 0.311 ns at the slow corner (2.709 to
+3.020 ns) and 0.131 ns at the fast corner, just above the aim. The balance
+runs on placement parasitics, and after routing the column's taps arrive
+about 0.15 ns after the west channel's; balancing on the extraction of the
+routed block is the next step. The least insertion delay is set by the slice branches: a slice pin is
 reached at about 1.65 ns at the slow corner, and its registers 1.3 ns later.
 
 The first form of the trunk let the tree builder build below the channel
