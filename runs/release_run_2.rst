@@ -178,11 +178,25 @@ Own checks on this run's databases: ``slice-check``, ``slice-check-bad``,
 arcs of the block and 3,022 input arcs of the slice each), ``handoff-check-lef``
 passes at both levels, and both bad inputs fail as they should.
 
+``signoff run --release`` on these databases, with the renewed
+``runs/signoff.csv`` (08:33 to 08:47, 6 jobs each, beside each other):
+
+.. code-block:: text
+
+   SIGNOFF PASS aqm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS aqm_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A CI run of the project's test command on a clean clone, started beside
+those two runs, failed one step: the block's mutant run could not start one
+bench (``prlimit: failed to execute ... Text file busy``), a start-up race of
+the sign-off command's mutant runner under load; the step is run again on
+an idle machine before the session ends.
+
 Not run
 -------
 
 This is a development run and not the release's clean run: its build
 folders were reused, its block ran in two clones, and the flow files
 changed during it (each change above). The clean ``make signoff`` of a
-release commit, ``signoff run --release`` at both levels and the stricter
-antenna deck were not run.
+release commit, with ``make handoff`` and ``signoff run --release`` after
+it, and the stricter antenna deck were not run.
