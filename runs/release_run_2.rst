@@ -189,8 +189,8 @@ passes at both levels, and both bad inputs fail as they should.
 A CI run of the project's test command on a clean clone, started beside
 those two runs, failed one step: the block's mutant run could not start one
 bench (``prlimit: failed to execute ... Text file busy``), a start-up race of
-the sign-off command's mutant runner under load; the step is run again on
-an idle machine before the session ends.
+the sign-off command's mutant runner under load. Run again on an idle
+machine, on a clean clone of ``95d826f``, CI gave 7 passed, 0 failed, in 417 s.
 
 Not run
 -------
