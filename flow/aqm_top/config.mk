@@ -77,8 +77,9 @@ export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/pre_resize.tcl
 # logic cells more than 200 um from a spare (14 clusters: 475 um on the placed block of Closing run 2)
 export SPARE_CLUSTERS = 35
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/connect_supplies.tcl
-# The descriptor ports of groups 0 and 1 hold their two register stages in the 40 um west channel
-# (pins.tcl), so a lower density spreads the stages along the channel, not into the spine. At 0.70
+# The descriptor ports of groups 0 and 1 sit in a window centred on their slice's descriptor pins
+# (release 1.0 positions, pin_positions.tcl), and their two register stages fill the 40 um west
+# channel there, so a lower density spreads the stages along the channel, not into the spine. At 0.70
 # the stages packed below their slice pins and global routing overflowed (Top route 2).
 export PLACE_DENSITY = 0.62
 

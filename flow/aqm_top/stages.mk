@@ -14,7 +14,7 @@ TOP_SYNTH_INPUTS := $(TOP_RTL_FILES) flow/aqm_top/config.mk flow/aqm_top/aqm_top
 	$(addprefix $(TOP_SLICE_VIEWS)/,aqm_slice.lef aqm_slice_slow.lib aqm_slice_fast.lib)
 TOP_FLOORPLAN_INPUTS := $(addprefix flow/aqm_top/,config.mk floorplan_targets.tcl outline.tcl place_slices.tcl slice_keepout.tcl pdn.tcl switched_supply.tcl supply_trunks.tcl fastroute.tcl) \
 	flow/common/scan_replace.tcl flow/common/make_tracks.tcl
-TOP_PLACE_INPUTS := $(addprefix flow/aqm_top/,config.mk pins.tcl pre_global_place.tcl post_global_place.tcl isolation_nets.tcl slice_resets.tcl slice_reset_place.tcl slice_reset_chain.tcl clamp_place.tcl pre_resize.tcl) \
+TOP_PLACE_INPUTS := $(addprefix flow/aqm_top/,config.mk pins.tcl pin_positions.tcl pre_global_place.tcl post_global_place.tcl isolation_nets.tcl slice_resets.tcl slice_reset_place.tcl slice_reset_chain.tcl clamp_place.tcl pre_resize.tcl) \
 	flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl flow/common/spares.tcl flow/common/spare_kinds.tcl
 TOP_CTS_INPUTS := flow/aqm_top/config.mk flow/aqm_top/clock_trunk.tcl flow/aqm_top/clock_balance.tcl flow/aqm_top/post_cts.tcl flow/common/post_cts.tcl flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc
 TOP_ROUTE_INPUTS := flow/aqm_top/config.mk flow/aqm_top/antenna_diodes.tcl
