@@ -452,6 +452,17 @@ chip floorplan allows for plain channels, and both hold top logic.
    * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - south, under the column
 
+Every pin stays where release 1.0 placed it, because the chip's wiring to the
+block is drawn to those positions. Up to release 1.0 the pin placer placed the
+pins in a region for each interface (the descriptors of groups 0 and 1 in a
+window centred on their slice's descriptor pins), and it placed them again in
+every run. The first runs of release 1.1 moved 749 of the 829 signal pins by
+up to 89.9 um within their regions (*Release run 2*). The flow now places each
+pin at its release 1.0 position from ``flow/aqm_top/pin_positions.tcl``,
+which ``flow/aqm_top/freeze_pins.py`` generates from the block abstract of the
+release 1.0 hand-off, and stops on a port that has no position. A change of
+pins is a change of the block's interface and needs a new file.
+
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
