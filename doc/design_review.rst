@@ -785,7 +785,9 @@ placement, and every figure from a routed database is still to be run.
      - Leaf nets measured on Release run 1's routed database before its ECO
        rounds: longest 173.3 um, pass. On Release run 2's signed-off block:
        472 leaf nets, longest 210.7 um, pass; skew 0.311 ns against the
-       0.3 ns aim. ``make clock-tree-bad`` fails the check as it should.
+       0.3 ns aim. On Release run 3's signed-off block: 462 leaf nets,
+       longest 217.8 um, pass; skew 0.429 ns against the aim.
+       ``make clock-tree-bad`` fails the check as it should.
    * - DR-61
      - Determinism. The channel sinks are sorted by height with a stable
        sort, so sinks at one height keep the database order. Bins, taps,

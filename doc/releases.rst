@@ -71,6 +71,20 @@ it, because the integration notes kept the figures of 1.0.
 Release 1.1
 -----------
 
+.. list-table::
+   :header-rows: 0
+
+   * - commit
+     - ``a504d16``
+   * - run
+     - *Release run 3*: ``make signoff`` from a clean checkout at ``a504d16``
+       with an empty build folder, then ``make handoff`` and ``signoff run
+       --release`` at both levels in the same clone
+   * - sign-off
+     - slice SIGNOFF PASS (29 checks), block SIGNOFF PASS (30 checks),
+       ``record`` included; ``signoff run --release`` SIGNOFF PASS at both
+       levels (slice 29 checks, block 30)
+
 Release 1.1 is built on the same RTL, outlines, pins, grid and memories as
 1.0, with one attribute added to the reset synchronizers. It adds what a
 production block carries and fixes the findings of the release review.
@@ -100,6 +114,46 @@ production block carries and fixes the findings of the release review.
 - ECO round 2 sizes and buffers the slow stages of the setup paths within
   0.3 ns on sign-off's extraction, launch registers included, because the
   flow reads long nets lighter than sign-off does.
+- Every block pin is placed at its release 1.0 position. The pin placer had
+  placed them afresh in each run, and the development runs of 1.1 moved 749
+  of the 829 pins by up to 89.9 um within their regions.
 
-The commit, the run and what stays open are added when the release run has
-passed.
+.. list-table::
+   :header-rows: 1
+
+   * - figure, *Release run 3*
+     - slice
+     - block
+   * - setup WNS, slow / fast
+     - +0.269 / +3.773 ns
+     - +0.309 / +2.759 ns
+   * - hold WNS, slow / fast
+     - +0.183 / +0.036 ns
+     - +0.257 / +0.076 ns
+   * - clock latency, register skew (slow)
+     - 1.528 ns, 0.196 ns
+     - 2.950 ns, 0.429 ns
+   * - power
+     - 25.15 mW
+     - 133.92 mW
+   * - spare cells
+     - 182 in 26 clusters
+     - 245 in 35 clusters
+   * - utilization, with / without spares
+     - 51.92% / 51.68%
+     - 88.64% / 88.58%
+
+Every timing figure rests on the platform's cell Liberty, revision 0.1.3,
+which sign-off reads.
+
+What stays open at 1.1:
+
+- Flat timing passes its 0 ns bar with both cell Liberty revisions, but
+  misses the release's 0.1 ns goal in three places: hold at the fast corner
+  (+0.032 ns with revision 0.1.3, +0.018 ns with 0.1.4) and setup at the slow
+  corner with 0.1.4 (+0.050 ns). The causes are traced in the record of
+  *Release run 3*, and their fixes need a rebuild of both levels.
+- The top's register skew is 0.429 ns at the slow corner, above the 0.3 ns
+  aim. It was 0.311 ns with the pins of the development runs (*Release run
+  2*) and 0.454 ns in *Closing run 2*.
+- DR-36, DR-44 and DR-64 of the review table.

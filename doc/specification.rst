@@ -749,7 +749,9 @@ a few um beyond its buffers' spacing. On the routed database of *Release run
 1* before its ECO rounds, the longest leaf net
 (``clknet_5_0__leaf_g_group[0].u_counters.counter_clk``) runs 173.3 um from
 its driver to its farthest load, on 267.1 um of routed wire, and the longest
-trunk net (``clk_trunk_east_north_1``) 304.9 um. The ``pclk`` port net, whose
+trunk net (``clk_trunk_east_north_1``) 304.9 um. On the signed-off block of
+*Release run 3* the longest of 462 leaf nets runs 217.8 um and the longest
+trunk net (``clk_root_east``) 301.1 um. The ``pclk`` port net, whose
 length the pin placement sets, is not counted.
 
 Slice clock pins
@@ -822,12 +824,15 @@ placement, the project's clock-tree check measures (*Trunk channel trial*):
      - 28 edges
      - 0
 
-These are estimates. On the routed and signed-off block of *Release run 2*
-the skew over the top's registers is 0.311 ns at the slow corner (2.709 to
-3.020 ns) and 0.131 ns at the fast corner, just above the aim. The balance
-runs on placement parasitics, and after routing the column's taps arrive
-about 0.15 ns after the west channel's; balancing on the extraction of the
-routed block is the next step. The least insertion delay is set by the slice branches: a slice pin is
+These are estimates. On the routed and signed-off block of release 1.1
+(*Release run 3*) the skew over the top's registers is 0.429 ns at the slow
+corner (2.664 to 3.093 ns) and 0.158 ns at the fast corner, above the aim.
+The balance runs on placement parasitics and sets the delay of each tap,
+not the spread below it. After routing, the tree builder's subtrees below the
+spine and column taps spread by 0.16 to 0.29 ns each, and the east strip's
+leaves arrive about 0.25 ns before the mean. With the pins of the
+development runs the skew was 0.311 ns (*Release run 2*). Balancing on the
+extraction of the routed block is the next step. The least insertion delay is set by the slice branches: a slice pin is
 reached at about 1.65 ns at the slow corner, and its registers 1.3 ns later.
 
 The first form of the trunk let the tree builder build below the channel

@@ -40,6 +40,8 @@ trunk trial        global rt.   +0.063 (q)  n/a       +0.060 (q)  0           - 
 release 1, block   routed       -0.533 (r)  -2.55     -0.030 (r)  0           0 (r)  312,334
 release 2, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 (g)  344,339
 release 2, block   ECO 3        +0.326 (s)  0         +0.092 (s)  0           0 (s)  314,303
+release 3, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 (g)  344,339
+release 3, block   ECO 3        +0.309 (t)  0         +0.076 (t)  0           0 (t)  314,474
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -107,3 +109,7 @@ DRC by the kit's deck, 0 violations; LVS passed.
 (s) From the block's whole sign-off of ECO round 3 with ``--record`` in
 *Release run 2*, SIGNOFF PASS; hold at the fast corner; DRC by the kit's
 deck.
+
+(t) From the block's whole sign-off in the release run of 1.1 (``make
+signoff`` of ``a504d16`` from a clean checkout), SIGNOFF PASS with
+``record``; hold at the fast corner; DRC by the kit's deck.

@@ -9,40 +9,37 @@ placed four times, and the shared top logic (`aqm_top`) with the APB slave,
 registers, timebase, PI update sequencer, counters and the isolation clamps of
 slices 2 and 3, which sit on the switched supply VDD_SW.
 
-![Routed block](runs/aqm_top_release_run_2.png)
+![Routed block](runs/aqm_top_release_run_3.png)
 
-The routed block (*Release run 2*, before its ECO rounds), with its wiring hidden: slices 0 and 1 on the west, the switched
-slices 2 and 3 on the east, the spine and centre column of top logic between
-them, and the descriptor stages of groups 0 and 1 in the 40 um west channel.
-The routed slice alone is in `runs/aqm_slice_final.png`.
+The routed block of release 1.1 (*Release run 3*, before its ECO rounds),
+with its wiring hidden: slices 0 and 1 on the west, the switched slices 2
+and 3 on the east, the spine and centre column of top logic between them,
+and the descriptor stages of groups 0 and 1 in the 40 um west channel. The
+routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-Release 1.0 (commit `5377de2`) is the last declared release. Release 1.1 is
-under way, and this commit carries its flow: spare cells at both levels, a
-clock trunk of the block's own, the reset of each slice driven from beside
-the slice, slice timing views with on-chip variation and slew tables, one
-cell library for the ECO rounds and sign-off, and exceptions that end on RTL
-names (see `doc/releases.rst`).
+Release 1.1 is commit `a504d16`. *Release run 3* built it from a clean
+checkout with an empty build folder: `make signoff` passed all 30 steps as
+they stand, `record` included, with the slice at SIGNOFF PASS (29 checks) and
+the block at SIGNOFF PASS (30 checks) in func, func_sw_off and shift at the
+slow, typical and fast corners. `signoff run --release` then gave SIGNOFF
+PASS at both levels (slice 29 checks, block 30), and `make handoff` wrote the
+views of that run. Later commits change only documents, `runs/` and the
+script that prints the integration figures. Release 1.1 adds spare cells at
+both levels, a clock trunk of the block's own, the reset of each slice
+driven from beside the slice, slice timing views with on-chip variation and
+slew tables, one cell library for the ECO rounds and sign-off, exceptions
+that end on RTL names, and block pins held at their release 1.0 positions
+(see `doc/releases.rst`). Release 1.0 is commit `5377de2`.
 
-*Release run 2*, a development run of this flow, signed off both levels
-with `--record`: the slice SIGNOFF PASS (28 checks, `record` written) and
-the block SIGNOFF PASS (29 checks, `record` written), in func, func_sw_off
-and shift at the slow, typical and fast corners, and every own check and its
-bad input behave as listed below. `runs/signoff.csv` holds its figures. On
-the way it found and fixed four faults of the flow (the scan chains at the
-moved reset synchronizers, the counter paths after routing, the isolation
-clamps' placement and one over-strict power-intent check); its record gives
-them. The clean `make signoff` of a release commit, `signoff run --release`
-and the hand-off of that run have not run, so release 1.1 is not declared.
-
-The table gives the figures of *Release run 2* where it measured them, and
-those of *Closing run 2*, the last clean run (commit `c48498d`), elsewhere.
-Each row names its run; the run records are in `runs/`.
+Every figure in the tables comes from *Release run 3*. Timing and power rest
+on the platform's cell Liberty, revision 0.1.3, which sign-off reads; flat
+timing also runs with the kit's revision 0.1.4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | *Release run 2*, bench workload runs of both sign-offs |
+| verdict rate per group | 60 Mpps | 60.00 (slice), 60.002 (block) | *Release run 3*, bench workload runs of both sign-offs |
 | latency, slice / block | at most 10 / 14 cycles | 9 / 12, equal for every verdict | same |
 | slice mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same |
 | block mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | same |
@@ -50,59 +47,61 @@ Each row names its run; the run records are in `runs/`.
 | slice cells, logic without buffers | about 18,000 | 17,738 at `PROB_W` = 12 | same |
 | top cells of its own | about 12,000 | 10,193 synthesized (9,325 logic without buffers and ties) | same |
 | slice routed utilization | 52% | 51.92% with spares, 51.68% without (344,339 um2 cells, 436,364 um2 macros, 1,800 x 835.38 um core) | same |
-| spare cells, slice / top | about 1% of the logic, every logic cell within about 200 um | 182 cells in 26 clusters, within 174.5 um / 245 cells in 35 clusters, within 212.4 um | *Release run 2* (placement logs) |
-| die area, slice / block | at most 1,570,000 / 7,600,000 um2 | 1,561,806 / 7,490,308 um2 | *Release run 2* |
+| block utilization | (none) | 88.64% with spares, 88.58% without (314,474 um2 cells, slices counted as macros) | same |
+| spare cells, slice / top | about 1% of the logic, every logic cell within about 200 um | 182 cells in 26 clusters (3,585 um2), within 174.5 um / 245 cells in 35 clusters (4,821 um2), within 194.9 um | *Release run 3* (placement logs) |
+| block pins | as in release 1.0 | all 829 signal pins at their 1.0 position, layer and size (hand-off abstract against the 1.0 abstract) | *Release run 3* |
+| die area, slice / block | at most 1,570,000 / 7,600,000 um2 | 1,561,806 / 7,490,308 um2 | *Release run 3* |
 | slice setup WNS, slow / fast | 0 or better | +0.269 / +3.773 ns | same |
 | slice hold WNS, slow / fast | 0 or better | +0.183 / +0.036 ns | same |
 | slice DRC, LVS, antenna | clean | 0, pass, pass | same |
 | slice IR drop, power | 0.7% | 0.057% at 25.15 mW | same |
-| block global route, detailed route | 0 overflow, 0 violations | 0, 0 (detailed route 35 min) | same |
-| block setup WNS, slow / fast | 0 or better | +0.326 / +2.850 ns | same |
-| block hold WNS, slow / fast | 0 or better | +0.293 / +0.092 ns | same |
+| block global route, detailed route | 0 overflow, 0 violations | 0, 0 (detailed route 45 min 39 s) | same |
+| block setup WNS, slow / fast | 0 or better | +0.309 / +2.759 ns | same |
+| block hold WNS, slow / fast | 0 or better | +0.257 / +0.076 ns | same |
 | block DRC, LVS | clean | 0, pass (VDD_SW reaches only slices 2 and 3) | same |
-| block antenna, stricter deck of the tool notes | clean | 0 violations on the merged GDS | *Closing run 2*; not run on release 1.1 |
-| block clock latency, skew (slow) | skew aim 0.3 ns | 2.938 ns, 0.311 ns (0.131 ns fast); every leaf clock net within 210.7 um | *Release run 2* |
-| block power | (workload) | 133.67 mW, each slice at 25.15 mW | same |
-| block IR drop | 0.7% per level | VSS 0.397%, VDD 0.331%, VDD_SW 0.117% | same |
-| IR drop of both levels (`make ir-sum`) | 1.6% (2% at 1.25 times the power) | VSS 0.453%, VDD 0.386%, VDD_SW 0.172%; at 1.25 times the power 0.566%, 0.483%, 0.215% (scaled, since a static solution is linear in the current) | same |
-| flat timing across the hierarchy (`make flat-timing`) | 0 or better (0.1 ns goal of release 1.1) | platform cells: setup +0.269 ns slow, hold +0.052 ns fast; kit cells: setup +0.056 ns slow, hold +0.018 ns fast; reset recovery and removal into every slice at least +0.709 ns | same |
-| sign-off, slice / block | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, both with `--record` | same |
+| block antenna, stricter deck of the tool notes | clean (the tool notes let a ratio up to 220 stand) | no violation on a net of the top; one net inside the slice at a cumulative ratio of 200.2 against 200, on two gates, in the merged GDS | *Release run 3*, deck on the hand-off GDS (27 min) |
+| block clock latency, skew (slow) | skew aim 0.3 ns | 2.950 ns, 0.429 ns (0.158 ns fast); every leaf clock net within 217.8 um of its driver | same |
+| block power | (workload) | 133.92 mW, each slice at 25.15 mW | same |
+| block IR drop | 0.7% per level | VSS 0.387%, VDD 0.331%, VDD_SW 0.117% | same |
+| IR drop of both levels (`make ir-sum`) | 1.6% (2% at 1.25 times the power) | VSS 0.443%, VDD 0.386%, VDD_SW 0.172%; at 1.25 times the power 0.554%, 0.483%, 0.215% (scaled, since a static solution is linear in the current) | same |
+| flat timing across the hierarchy (`make flat-timing`) | 0 or better (0.1 ns goal of release 1.1) | platform cells: setup +0.269 ns slow, hold +0.032 ns fast; kit cells: setup +0.050 ns slow, hold +0.018 ns fast; reset recovery and removal into every slice at least +0.656 ns | same |
+| sign-off, slice / block | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS, `record` included, and with `--release` | same |
 
 ### Exit criteria
 
 | criterion | result | run |
 |---|---|---|
-| sign-off passes at slice and top in func, func_sw_off and shift | slice SIGNOFF PASS (28 checks, `record` written), block SIGNOFF PASS (29 checks, `record` written), at the slow, typical and fast corners | *Release run 2*: `signoff run --record` of both levels |
-| static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.566%, VDD 0.483%, VDD_SW 0.215%, scaled from `make ir-sum` at the workload | *Release run 2* |
-| LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Release run 2* |
-| four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Release run 2* |
-| the hand-off views are built | `make handoff`: 58 files in `build/handoff/` with `MANIFEST.csv`, the spare map of each level among them (marked with the run's commit, dirty for the renewed `runs/signoff.csv`); `handoff-check-lib` passes at the slow, typical and fast corners (3,196 interface arcs of the block and 3,022 input arcs of the slice each) and `handoff-check-lib-bad` fails as it should; `handoff-check-lef` passes at both levels and `handoff-check-lef-bad` fails as it should | *Release run 2*, after its sign-off with `--record` |
+| sign-off passes at slice and top in func, func_sw_off and shift | slice SIGNOFF PASS (29 checks), block SIGNOFF PASS (30 checks), at the slow, typical and fast corners; `--release` SIGNOFF PASS at both levels | *Release run 3* |
+| static IR within 2% on VDD, VDD_SW and VSS at 1.25 times full load, both levels summed | VSS 0.554%, VDD 0.483%, VDD_SW 0.215%, scaled from `make ir-sum` at the workload | *Release run 3* |
+| LVS shows VDD_SW reaching only slices 2 and 3, with no short to VDD | sign-off LVS pass; `make layout-vddsw` pass and `layout-vddsw-bad` fails as it should | *Release run 3* |
+| four-state simulation with slices 2 and 3 unknown and clamps on: no unknown at block outputs or APB read data, groups 0 and 1 checked against the model | `make fourstate` (RTL) and `make fourstate-netlist` (final netlists) pass, each comparing 400 verdicts of groups 0 and 1 with the reference model (drops, marks and redirects among them); `fourstate-bad` fails as it should | *Release run 3* |
+| the hand-off views are built | `make handoff`: 58 files in `build/handoff/` with `MANIFEST.csv`, every one marked with commit `a504d16`; `handoff-check-lib` passes at the slow, typical and fast corners (3,196 interface arcs of the block, largest difference 5.8 ps, and 3,022 input arcs of the slice, 7.6 ps) and `handoff-check-lib-bad` fails as it should; `handoff-check-lef` passes at both levels and `handoff-check-lef-bad` fails as it should | *Release run 3* |
 
 ### Listed misses and weaknesses
 
-- Release 1.1 is not declared. The clean `make signoff` of a release
-  commit, `make handoff` on it and `signoff run --release` at both levels
-  have not run. *Release run 2* is a development run: it reused build
-  folders, ran the block in two clones and changed the flow on the way.
-- The flow's estimates read long nets much lighter than sign-off's
-  extraction. In *Release run 2* a counter path of group 0 had +0.25 ns at
-  global route and -1.05 ns at sign-off after routing (its two long nets at
-  164 and 110 fF against 274 and 177 fF). ECO round 2 now sizes and buffers
-  such paths on sign-off's extraction, and the block ends at +0.326 ns, but
-  the flow before routing is not calibrated to sign-off.
-- The top's register skew is 0.311 ns at the slow corner, above the 0.3 ns
-  aim: the balance runs on placement parasitics, and after routing the
-  column's taps arrive about 0.15 ns after the west channel's. Two trunk
-  nets run 304.9 and 304.6 um from driver to farthest load; every leaf net is
-  within 300 um.
-- Flat timing misses release 1.1's 0.1 ns goal in two places: setup with the
-  kit's cells at the slow corner (+0.056 ns) and hold at the fast corner
-  (+0.052 ns with the platform cells, +0.018 ns with the kit's). It passes
-  its 0 ns bar everywhere, and the reset keeps at least +0.709 ns into every
-  slice.
-- The top's spares reach every logic cell within 212.4 um, against about
-  200 um planned.
-- Each slice reset synchronizer is relinked after a scan flop 189 to 442 um
+- Flat timing misses release 1.1's 0.1 ns goal in three places, while it
+  passes its 0 ns bar everywhere: hold at the fast corner (+0.032 ns with the
+  platform cells, on the output port `verdict2_data[2]`; +0.018 ns with the
+  kit's, inside each slice at a two-port memory input) and setup at the slow
+  corner with the kit's cells (+0.050 ns, inside each slice). The causes are
+  traced in the record of *Release run 3*: ECO round 3 took back a hold
+  buffer on that port, the slice ECO repairs hold to 0.05 ns only, and the
+  kit's revision 0.1.4 adds input capacitance ranges that revision 0.1.3
+  lacks. Trials of the fixes on copies of *Release run 2*'s databases came
+  to at most +0.075 ns of setup and +0.069 ns of hold (the record gives
+  them), so none is in the flow. The fixes change both levels and need
+  another release run.
+- The top's register skew is 0.429 ns at the slow corner, above the 0.3 ns
+  aim (0.311 ns in *Release run 2*, whose pins had moved; 0.454 ns in
+  *Closing run 2*). The east strip's leaves arrive earliest and the tree
+  builder's subtrees below the spine and column taps spread by 0.16 to
+  0.29 ns each after routing, while the balance runs on placement
+  parasitics.
+- The flow's estimates read long nets lighter than sign-off's extraction
+  (*Release run 2*: +0.25 ns at global route, -1.05 ns at sign-off on a
+  counter path). ECO rounds 1 and 2 size such paths on sign-off's
+  extraction; the flow before routing is not calibrated to it.
+- Each slice reset synchronizer is relinked after a scan flop 137 to 424 um
   away, since few flops lie near the slice pins.
 - The spare map does not list the clock leaves with room for a spare flop
   (DR-36). The balance puts each slice pin ahead by the midpoint of the
@@ -110,16 +109,13 @@ Each row names its run; the run records are in `runs/`.
   trunk's setup cost at the tree stage is not traced (DR-64).
 - The west channel has little routing margin: in *Release run 1* the tree
   builder's tree overflowed global routing there; the trunk with channel
-  leaves routes it with 0 overflow (*Release run 1*, *Release run 2*).
+  leaves routes it with 0 overflow.
 - ECO round 3 can leave a capacitance miss on a net that the router rips up
   beside the ones it routes again (*ECO round 3 trial*). No margin is in the
   flow.
-- The stricter antenna deck of the tool notes has not run on a release 1.1
-  GDS.
-- `doc/integration.rst` keeps the figures of release 1.0.
 
-`signoff/pending` is empty. The records of *Release run 1* and *Release run
-2* give the steps, their times and the causes.
+`signoff/pending` is empty. The records of *Release run 1*, *Release run 2*
+and *Release run 3* give the steps, their times and the causes.
 
 ## Tools
 
