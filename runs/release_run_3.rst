@@ -31,7 +31,8 @@ block sign-off                              11:35-12:04   SIGNOFF PASS, 30 check
 ``make handoff``                            12:46-12:51   58 files, every one at ``a504d16``, not dirty
 ``handoff-check-lef``, ``-bad``             12:51-12:52   pass; the bad input fails as it should
 ``handoff-check-lib``, ``-bad``             12:51-13:03   pass at three corners; the bad input fails
-``signoff run --record``, block             12:52-        see "Record"
+``signoff run --record``, block             12:52-13:25   SIGNOFF PASS, 29 checks, block rows of
+                                                          ``runs/signoff.csv`` renewed
 stricter antenna deck, block GDS            12:52-13:20   one slice net at a ratio of 200.2 (below)
 ==========================================  ============  =============================================
 
@@ -46,6 +47,13 @@ their ``*DATE`` line, so the figures are the same.
    SIGNOFF PASS aqm_slice: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS aqm_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
    signoff steps: 30 passed, 0 failed
+
+The ``record`` check of both sign-offs compared the run with the figures
+that *Release run 2* had recorded, and passed. After the hand-off the block
+was signed off once more with ``--record`` on the same database
+(``build/signoff/aqm_top_record``), so that ``runs/signoff.csv`` holds the
+block figures of the release itself. Its slice rows stay, since the slice's
+figures are unchanged.
 
 The lock is not applicable in the clone, because the clone has no locked
 copy beside it. CI compares the lock on every commit.

@@ -15,16 +15,16 @@ aqm_slice,timed_endpoints,20766
 aqm_slice,wire_length_um,1.23224e+06
 aqm_top,bench_group_mpps,60.002
 aqm_top,bench_latency_cycles,12
-aqm_top,cell_area_um2,314303
+aqm_top,cell_area_um2,314474
 aqm_top,core_area_um2,7.40253e+06
 aqm_top,die_area_um2,7.49031e+06
 aqm_top,excepted_endpoints,6162
 aqm_top,exceptions,21
-aqm_top,hold_slack_ns,0.091711
+aqm_top,hold_slack_ns,0.07577
 aqm_top,max_delays_ns,78.333
 aqm_top,period_ns,8.333
-aqm_top,power_mw,133.668
-aqm_top,setup_slack_ns,0.325779
+aqm_top,power_mw,133.92
+aqm_top,setup_slack_ns,0.308688
 aqm_top,synth_cells,10193
 aqm_top,timed_endpoints,27543
-aqm_top,wire_length_um,2.02519e+06
+aqm_top,wire_length_um,2.02637e+06

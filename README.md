@@ -33,7 +33,8 @@ slew tables, one cell library for the ECO rounds and sign-off, exceptions
 that end on RTL names, and block pins held at their release 1.0 positions
 (see `doc/releases.rst`). Release 1.0 is commit `5377de2`.
 
-Every figure in the tables comes from *Release run 3*. Timing and power rest
+Every figure in the tables comes from *Release run 3*, and
+`runs/signoff.csv` holds its figures. Timing and power rest
 on the platform's cell Liberty, revision 0.1.3, which sign-off reads; flat
 timing also runs with the kit's revision 0.1.4.
 
