@@ -25,7 +25,7 @@ they stand, `record` included, with the slice at SIGNOFF PASS (29 checks) and
 the block at SIGNOFF PASS (30 checks) in func, func_sw_off and shift at the
 slow, typical and fast corners. `signoff run --release` then gave SIGNOFF
 PASS at both levels (slice 29 checks, block 30), and `make handoff` wrote the
-views of that run. Later commits change only documents, `runs/` and the
+views of that run. Later commits change only documents, `runs/`, `.gitignore` and the
 script that prints the integration figures. Release 1.1 adds spare cells at
 both levels, a clock trunk of the block's own, the reset of each slice
 driven from beside the slice, slice timing views with on-chip variation and
