@@ -209,6 +209,12 @@ None of the trials was signed off, and the block was not rebuilt on a trial
 slice, so their boundary figures are estimates. The fixes change both levels
 and need another release run.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``3e08ead`` with an empty HOME, on an idle
+machine: ``tests: 7 passed, 0 failed`` in 9 min 36 s.
+
 What was not run
 ----------------
 
