@@ -212,7 +212,10 @@ Random number
   ``x ^= x << 5``, on 32 bits) and ``r`` is the top ``PROB_W`` bits of the new
   state. Descriptors step the generator in the order of their arrival.
   Writing ``SEED`` loads the state with the written value, or with 1 when
-  the value is 0. The state starts from the reset value of ``SEED``.
+  the value is 0. A load that meets a step waits one cycle, so the
+  descriptor draws from the stepped state and the next one steps from the
+  loaded seed (see the ordering table). The state starts from the reset
+  value of ``SEED``.
 
 Outcome
   With ``AQM_EN`` at 0, drop and mark are 0. Otherwise:
@@ -261,7 +264,10 @@ Scrubber
 PI update
   The top sends ``upd_valid`` with a flow index every ``UPD_PERIOD`` cycles
   and walks the 256 flows in order. Setting ``UPD_EN`` starts the walk at
-  flow 0, and the first update follows ``UPD_PERIOD`` cycles later. For the update of flow f the slice reads
+  flow 0, and the first update follows ``UPD_PERIOD`` cycles later. A slice
+  that is not ready, isolated or held in reset misses the updates of that
+  time, and its flows are updated again on the next walk. Every other slice
+  gets every update, whatever the configuration traffic. For the update of flow f the slice reads
   the flow's target ``T``, its PI state (p, ``age_c``, ``age_l``, ``prev``)
   and its classic delay ``dc``, then writes:
 
@@ -552,9 +558,30 @@ follows.
        descriptor's write: it drops its own write when a descriptor writes
        or reads the same bucket in the two edges after the scrubber's read.
    * - Broadcast register write and a PI update
-     - An update started before the write reaches the slice uses the old
-       value; every update whose ``upd_valid`` is sampled more than 32 cycles
-       after the APB transfer ends uses the new one.
+     - The update is sent in either case. An update started before the
+       write reaches the slice uses the old value; every update whose
+       ``upd_valid`` is sampled more than 32 cycles after the APB transfer
+       ends uses the new one.
+   * - ``SEED`` write and a descriptor
+     - Count the edges from edge n, at which the slice samples the
+       descriptor, and let s be the edge at which the slice samples the
+       write's ``cfg_req``. The descriptor steps the generator at edge n + 8.
+       With s at n + 6 or before, the seed is loaded first and the
+       descriptor draws from the step of the new seed. With s at n + 7 the
+       load meets the step: the descriptor draws from the step of the old
+       state, and the seed is loaded at edge n + 9. With s at n + 8 or later
+       the seed is loaded after the step. ``SEED`` reads back the written
+       value from the next access on.
+   * - ``SHIFTS`` or ``CONTROL`` write (``SLICE_CONTROL`` at the block) and a
+       descriptor in flight
+     - With n and s counted as for ``SEED``, a slice register takes a written
+       value at edge s + 1, and each field is sampled for the descriptor at
+       its own edge. The descriptor uses the new ``IDLE_UPDATES`` and
+       ``COUPLING_SHIFT`` when s is n + 1 or before, the new ``QPROT_EN`` when
+       s is n + 4 or before, the new ``CHARGE_SHIFT`` when s is n + 5 or
+       before, and the new ``AQM_EN`` and ``CLASSIC_ECN`` when s is n + 7 or
+       before. Otherwise it uses the old value, so a write in flight can give
+       one descriptor old and new fields together.
    * - Access to an isolated or held slice
      - A flow-table or slice-register access to a slice that is isolated or
        held in reset ends at once with ``pslverr`` and read data 0, and

@@ -17,8 +17,12 @@ eco-src: FORCE
 eco-base-src:
 	python3 scripts/eco/make_src.py --tests-only
 
-# sign-off configurations of the ECO levels, from the base ones
+# sign-off configurations of the ECO levels, from the base ones; rebuilt compares them with the committed ones
 eco-configs:
+	python3 scripts/eco/make_configs.py build/eco
+
+# renew the committed configurations after a change of the generator or the base configurations
+eco-configs-update:
 	python3 scripts/eco/make_configs.py signoff
 
 # Resynthesize the patched RTL of each level with the base flow's settings
@@ -107,10 +111,10 @@ eco-top: eco-slice-views $(TOP_ECO3)/6_final.odb
 	  scripts/stage_stamp.sh write $(ECO_STAMPS)/top $(ECO_TOP_INPUTS) $(ECO_SLICE)/views/aqm_slice.lef $(ECO_SLICE)/6_final.gds; }
 
 # Whole sign-off of both ECO levels
-eco-signoff-slice: eco-slice-views
+eco-signoff-slice: eco-slice-views eco-configs
 	$(SIGNOFF) run signoff/aqm_slice_eco.toml -j 8 --out build/signoff/aqm_slice_eco
 
-eco-signoff-top: eco-top
+eco-signoff-top: eco-top eco-configs
 	$(SIGNOFF) run signoff/aqm_top_eco.toml -j 8 --out build/signoff/aqm_top_eco
 
 # Pictures of both ECO levels
@@ -120,5 +124,17 @@ eco-images: eco-top
 	IMAGE_DB=$(ECO_TOP)/6_final.odb IMAGE_PNG=$(abspath runs/aqm_top_eco_final.png) IMAGE_WIDTH=900 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/layout_image.tcl
 
-.PHONY: eco-src eco-base-src eco-configs eco-slice-synth eco-top-synth eco-changed eco-slice eco-slice-views eco-top \
+.PHONY: eco-src eco-base-src eco-configs eco-configs-update eco-slice-synth eco-top-synth eco-changed eco-slice eco-slice-views eco-top \
 	eco-signoff-slice eco-signoff-top eco-images
+
+# The listing must fail when the expected registers leave one out
+eco-changed-bad: eco-slice-synth
+	mkdir -p $(ECO_WORK)/bad
+	grep -v seed_defer eco/aqm_slice.changed > $(ECO_WORK)/bad/aqm_slice.changed
+	if python3 scripts/eco/changed_logic.py aqm_slice $(SLICE_RESULTS)/1_2_yosys.v $(ECO_SLICE_NETLIST) $(ECO_WORK)/bad/aqm_slice.changed; then \
+	  echo "FAIL: the listing passed without u_cfg.seed_defer"; exit 1; \
+	else \
+	  echo "PASS: the listing caught the missing u_cfg.seed_defer"; \
+	fi
+
+.PHONY: eco-changed-bad

@@ -85,7 +85,7 @@ def write_designs(target):
 
 def main():
     target = ROOT / COPY
-    staging = target.with_name("src.new")
+    staging = target.with_name(target.name + ".new")
     copy_trees(staging)
     apply_patches(staging)
     if staging.exists() and target.exists():
