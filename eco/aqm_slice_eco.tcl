@@ -5,8 +5,9 @@
 # it meets a step, and the seed register and the generator load together:
 #   seed_load = seed_defer | (seed_write & ~step), seed_defer' = seed_write & step
 # In the 1.1 netlist, _24328_ drives ~seed_write (_03485_) into the two buffer
-# trees that select the load of u_cfg.seed and u_decision.random_state, and
-# _25869_ drives the step (_04685_). The patch feeds those trees ~seed_load.
+# trees that select the load of u_cfg.seed and u_decision.random_state, _24330_
+# inverts it for the load select, and _25869_ drives the step (_04685_). The
+# patch feeds those trees ~seed_load.
 
 read_db $::env(ECO_START)
 source [file join [file dirname [file normalize [info script]]] spares.tcl]
@@ -17,6 +18,10 @@ eco_expect _24328_ sg13g2_nand2_1 Y _03485_
 eco_expect fanout1239 sg13g2_buf_1 A _03485_
 eco_expect fanout1241 sg13g2_buf_1 A _03485_
 eco_expect _25869_ sg13g2_nor2_1 Y _04685_
+eco_expect _24330_ sg13g2_inv_1 A net1235
+eco_expect _24330_ sg13g2_inv_1 Y _03487_
+eco_expect _25870_ sg13g2_nor2_1 A _04685_
+eco_expect _25870_ sg13g2_nor2_1 B net1219
 eco_expect _25869_ sg13g2_nor2_1 A {u_decision.plain\[7\]}
 set seed_write_n [eco_net _03485_]
 set step [eco_net _04685_]
@@ -48,20 +53,26 @@ eco_connect $defer_flop CLK [eco_leaf_net CLK $flop_x $flop_y {}]
 eco_connect $defer_flop RESET_B [eco_leaf_net RESET_B $flop_x $flop_y {}]
 eco_connect $defer_flop Q $seed_defer
 
-# ~seed_load = ~(seed_defer | (seed_write & ~step)); the a21oi takes the free write on both AND inputs
+# seed_write & ~step from the a21oi with ~seed_write on both AND inputs, then ~seed_load from the nor2_2
 set write_free [eco_new_net eco_seed_write_free]
 set load_n [eco_new_net eco_seed_load_n]
-eco_connect $free_nor A $seed_write_n
-eco_connect $free_nor B $step
-eco_connect $free_nor Y $write_free
-eco_connect $load_gate A1 $write_free
-eco_connect $load_gate A2 $write_free
-eco_connect $load_gate B1 $seed_defer
-eco_connect $load_gate Y $load_n
+eco_connect $load_gate A1 $seed_write_n
+eco_connect $load_gate A2 $seed_write_n
+eco_connect $load_gate B1 $step
+eco_connect $load_gate Y $write_free
+eco_connect $free_nor A $write_free
+eco_connect $free_nor B $seed_defer
+eco_connect $free_nor Y $load_n
 
 # Feed both load-select trees from ~seed_load
 eco_connect [eco_inst fanout1239] A $load_n
 eco_connect [eco_inst fanout1241] A $load_n
+
+# Shorten the hold select, which the two new stages pushed 0.37 ns past setup at the slow corner:
+# the seed_load inverter takes ~seed_load ahead of two buffers, and the hold nor2 takes seed_load
+# ahead of two more. Both trees keep their other loads.
+eco_connect [eco_inst _24330_] A $load_n
+eco_connect [eco_inst _25870_] B [eco_net _03487_]
 
 # Route the changed nets and check them
 eco_route $::env(ECO_REPORTS)
