@@ -841,3 +841,90 @@ placement, and every figure from a routed database is still to be run.
        kit, so no design change is made before the figures are traced.
      - Sign-off setup and ``make flat-timing`` in the release run (to be
        run).
+
+Functional review of release 1.1
+--------------------------------
+
+The RTL of release 1.1 was reviewed against *Gyumri-AQM interface* by reading
+and by simulation of the RTL with behavioural memory models. The review
+worked the verdict arithmetic at its limits (widths and saturation at
+p = 4095, length 2047, sojourn 65535, ``RAMP_SCALE`` 65535, thresholds 0 and
+65535, the 2^18 cap and the signed expiry test across the ``time_now`` wrap),
+the hash, the bucket bypass and the scrubber's drop rule, a report and a
+descriptor of one flow in one cycle, held memory writes against reads, the
+PI controller's pipeline under its clock gate, the register map and every
+``pslverr`` case, counter clears, the APB handshake under each reset alone,
+the sweep length and ``ISO_EN`` in traffic, and found them correct. It did
+not check the netlists, scan, four-state behaviour, ``PROB_W`` other than 12
+or timing. It found the two faults and the gap below. The faults are errata
+of releases 1.0 and 1.1 and are fixed in release 1.2 by a metal-only ECO on
+the spare cells. Each directed test was first run on the 1.1 RTL, where it
+fails, and passes on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-65
+     - F1. A broadcast write just before an update tick drops that flow's PI
+       update. With ``UPD_PERIOD`` 64, ``IDLE_UPDATES`` 0 and a classic report
+       of 60,000 ticks on every flow of group 0, ``GAINS`` is rewritten with
+       its own value, write after write, for one walk. Whenever a write's
+       core-side strobe falls in the cycle before the sequencer fires, no
+       slice gets ``upd_valid`` for that flow, but the sequencer moves on. In
+       the reproduction 15 of 256 updates were lost, and the PI-state word of
+       flow 40 read 0x000F0000 (p' = 0) after the walk. The sequencer gated
+       ``upd_valid`` with ``slice_ok``, which also waits for every marked
+       broadcast register.
+     - moderate
+     - The sequencer takes the slice's ready and held state alone, and
+       ``slice_ok`` stays for ``STATUS``. A slice is not ready until the
+       sweep after its reset has ended, long after its broadcast registers
+       have arrived. In the block ECO, four spare inverters feed the inverted
+       ready into the nor2 gates before the four ``upd_valid`` flops.
+     - ``aqm_top_tb +test=gains`` of the 1.2 tests: the reproduction, then
+       a write of each broadcast register at every offset from -11 to +10
+       cycles around the fires of a walk in every group, with every flow's
+       PI-state word compared with the model, and the registers' arrival
+       after ``ISO_EN`` is cleared in traffic and after a minimum-length core
+       reset. On the 1.1 RTL the run fails with "GAINS rewrite walk: 32 PI
+       words match no update". ``make formal-delivery`` proves that no
+       update reaches a slice before its delivery after a reset is complete.
+   * - DR-66
+     - F2. A ``SEED`` write that meets a generator step hands the raw seed to
+       that descriptor. Flow 5 has ``TARGET`` 0, ``QPROT_THRESHOLD`` 65535,
+       ``RAMP_MIN`` 0 and ``RAMP_SCALE`` 65535, and a low-latency report of
+       65535 ticks makes pl = 4095. A low-latency descriptor of flow 5 is
+       sampled at edge 0 and a ``SEED`` write of 0xFFF00000 at edge 7. The
+       verdict is 0x0580 (no mark, r = 0xFFF), where the interface allows
+       only a marked verdict (0x05A0). The load had priority over the step,
+       and the draw read the loaded state.
+     - low
+     - A ``SEED`` write that meets a step is loaded one edge later, into
+       ``SEED`` and the generator together, so the descriptor draws from
+       the stepped state. The ordering table gives the edges. In the slice
+       ECO a spare flop holds the deferred load (``u_cfg.seed_defer``), and
+       a spare mux, a21oi and nor2 build the new load select.
+     - ``aqm_slice_tb +test=inflight``: the reproduction, then ``SEED``
+       writes at every edge from n - 3 to n + 11 of seven descriptors in
+       flight, seed 0 among them, against the model. On the 1.1 RTL the run
+       fails with "verdict 0580, expected 05a0".
+   * - DR-67
+     - F3. The decision unit samples ``IDLE_UPDATES`` and ``COUPLING_SHIFT``,
+       ``QPROT_EN``, ``CHARGE_SHIFT``, and ``AQM_EN`` and ``CLASSIC_ECN`` at
+       different edges, so a ``SHIFTS`` or ``CONTROL`` write that reaches a
+       slice while a descriptor is in flight gives that descriptor old and
+       new fields together. The ordering table had no row for it.
+     - gap
+     - The ordering table gives the edge at which each field is sampled. The
+       design is unchanged, and the model samples each field at its edge.
+     - ``aqm_slice_tb +test=inflight``: each field written at every edge
+       from n - 2 to n + 10 of seven descriptors in flight, with flows set
+       up so that the field decides the verdict, against the model. The
+       case generator checks that moving any field's edge by one changes
+       verdicts.
