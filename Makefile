@@ -64,5 +64,7 @@ FORCE:
 -include flow/signoff_checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/eco_checks.mk
+-include flow/formal.mk
 
 .PHONY: help cases bench mutants test signoff top-early-synth top-early

@@ -41,12 +41,15 @@ eco-slice-synth: eco-src
 	    flow/aqm_slice/aqm_slice_flow.sdc constraints/aqm_slice.sdc; }
 
 # The block is resynthesized on the 1.1 slice views, whose ports the ECO keeps
+ECO_TOP_RTL = $(foreach file,$(TOP_RTL_FILES),$(ECO_SRC)/$(file))
+ECO_TOP_SYNTH_INPUTS = $(ECO_TOP_RTL) $(filter-out $(TOP_RTL_FILES),$(TOP_SYNTH_INPUTS))
+
 eco-top-synth: eco-src
-	@scripts/stage_stamp.sh check $(ECO_STAMPS)/synth_top $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_SYNTH_INPUTS)) && test -s $(ECO_TOP_NETLIST) || { \
+	@scripts/stage_stamp.sh check $(ECO_STAMPS)/synth_top $(ECO_TOP_SYNTH_INPUTS) && test -s $(ECO_TOP_NETLIST) || { \
 	  rm -rf $(ECO_TOP_SYNTH) && \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_SYNTH) \
-	    TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) VERILOG_FILES="$(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_RTL_FILES))" synth && \
-	  scripts/stage_stamp.sh write $(ECO_STAMPS)/synth_top $(subst rtl/,$(ECO_SRC)/rtl/,$(TOP_SYNTH_INPUTS)); }
+	    TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) VERILOG_FILES="$(ECO_TOP_RTL)" synth && \
+	  scripts/stage_stamp.sh write $(ECO_STAMPS)/synth_top $(ECO_TOP_SYNTH_INPUTS); }
 
 # Registers whose logic the patch changes, from the base and patched netlists
 eco-changed: eco-slice-synth eco-top-synth
@@ -138,3 +141,33 @@ eco-changed-bad: eco-slice-synth
 	fi
 
 .PHONY: eco-changed-bad
+
+# The 1.2 tests on the 1.1 RTL: the runs that hold the directed cases of F1 and F2 must fail, and only they
+ECO_BASE_RUNS := aqm_slice:test=inflight aqm_top:test=gains,seed=7
+ECO_BASE_COPY ?= base
+
+eco-tests-on-1.1: eco-src
+	python3 scripts/eco/make_src.py --tests-only
+	@set -o pipefail; for entry in $(ECO_BASE_RUNS); do \
+	  level=$${entry%%:*}; run=$${entry#*:}; log=build/signoff/eco_base_$$level.log; \
+	  echo "eco-tests-on-1.1: $$level bench on the 1.1 RTL, expecting $$run alone to fail"; \
+	  if $(SIGNOFF) run signoff/$${level}_eco.toml -D copy=$(ECO_BASE_COPY) --only design,bench --out build/signoff/eco_base_$$level > $$log 2>&1; then \
+	    cat $$log; echo "FAIL: the $$level bench passed on the 1.1 RTL"; exit 1; \
+	  fi; \
+	  grep -E "^ +fail " $$log; \
+	  failed=$$(grep -E "^ +fail run/" $$log | sed -E 's#^ +fail run/([^:]*):.*#\1#' | sed -E 's#,cases=[^,]*$$##'); \
+	  if [ "$$failed" != "$$run" ] || grep -E "^ +(fail|error) " $$log | grep -vq "fail run/"; then \
+	    echo "FAIL: on the 1.1 RTL the $$level bench failed in [$$failed], not in $$run alone"; exit 1; \
+	  fi; \
+	  echo "PASS: on the 1.1 RTL the $$level bench fails in $$run alone"; \
+	done
+
+# The same check on the patched RTL must fail, since every run passes there
+eco-tests-on-1.1-bad: eco-src
+	if $(MAKE) --no-print-directory eco-tests-on-1.1 ECO_BASE_COPY=src; then \
+	  echo "FAIL: the check passed with the patched RTL in place of the 1.1 RTL"; exit 1; \
+	else \
+	  echo "PASS: the check rejected the patched RTL"; \
+	fi
+
+.PHONY: eco-tests-on-1.1 eco-tests-on-1.1-bad

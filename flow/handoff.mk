@@ -1,9 +1,25 @@
 # Hand-off views of the slice and the block
 
+# Databases to hand off: base, the release 1.1 build, or eco, the databases after the release 1.2 ECO.
+# Each set has its own configurations, sign-off runs and folders.
+HANDOFF_SET ?= base
+ifeq ($(HANDOFF_SET),base)
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_dev
+HANDOFF_SLICE_CONFIG ?= signoff/aqm_slice.toml
+HANDOFF_TOP_CONFIG ?= signoff/aqm_top.toml
 HANDOFF_SLICE_RUN ?= build/signoff/aqm_slice
 HANDOFF_TOP_RUN ?= build/signoff/aqm_top
+else ifeq ($(HANDOFF_SET),eco)
+HANDOFF := build/handoff_eco
+HANDOFF_WORK := build/handoff_eco_dev
+HANDOFF_SLICE_CONFIG ?= signoff/aqm_slice_eco.toml
+HANDOFF_TOP_CONFIG ?= signoff/aqm_top_eco.toml
+HANDOFF_SLICE_RUN ?= build/signoff/aqm_slice_eco
+HANDOFF_TOP_RUN ?= build/signoff/aqm_top_eco
+else
+$(error HANDOFF_SET is '$(HANDOFF_SET)', not base or eco)
+endif
 HANDOFF_THREADS ?= 4
 PYTHON_EXE ?= python3
 
@@ -59,7 +75,7 @@ HANDOFF_ENTRIES := handoff handoff-check-lib handoff-check-lib-bad handoff-check
 # Find the signed-off databases and check them against their runs, then build or check with them
 $(HANDOFF_ENTRIES):
 	mkdir -p $(HANDOFF_WORK)
-	$(PYTHON_EXE) scripts/handoff/sources.py --slice signoff/aqm_slice.toml --top signoff/aqm_top.toml \
+	$(PYTHON_EXE) scripts/handoff/sources.py --slice $(HANDOFF_SLICE_CONFIG) --top $(HANDOFF_TOP_CONFIG) \
 	  --slice-run $(HANDOFF_SLICE_RUN) --top-run $(HANDOFF_TOP_RUN) \
 	  $(addprefix --slice-var ,$(HANDOFF_SLICE_VARS)) $(addprefix --top-var ,$(HANDOFF_TOP_VARS)) \
 	  --kit-macros $(HANDOFF_KIT_MEMORIES) --out $(HANDOFF_WORK)/sources.mk
@@ -135,22 +151,24 @@ handoff-spares: handoff-sources
 	  case $$level in slice) name=aqm_slice db=$(HANDOFF_SLICE_ODB) run=$(HANDOFF_SLICE_RUN) dir=$(HANDOFF_SLICE_DIR) clusters=$(HANDOFF_SLICE_SPARES) ;; \
 	                  top) name=aqm_top db=$(HANDOFF_TOP_ODB) run=$(HANDOFF_TOP_RUN) dir=$(HANDOFF_TOP_DIR) clusters=$(HANDOFF_TOP_SPARES) ;; esac; \
 	  SPARE_DB=$$db SPARE_MAP=$(HANDOFF_RAW)/spare_map_$$name.csv $(HANDOFF_OPENROAD) scripts/handoff/write_spare_map.tcl; \
-	  SPARE_MAP=$(HANDOFF_RAW)/spare_map_$$name.csv SPARE_CLUSTERS=$$clusters $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl; \
+	  SPARE_DB=$$db SPARE_MAP=$(HANDOFF_RAW)/spare_map_$$name.csv SPARE_CLUSTERS=$$clusters $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl; \
 	  $(HANDOFF_STAMP) --run $$run --origin $$db $(HANDOFF_RAW)/spare_map_$$name.csv $$dir/spare_map_$$name.csv; \
 	done
 
 # The same maps from the final databases of the build, and a slice map with one row removed that must fail
-SPARE_WORK := build/own_checks/spares
+SPARE_WORK = $(OWN_WORK)/spares
+SPARE_LEVELS = aqm_slice:$(OWN_SLICE_FINAL).odb:$(HANDOFF_SLICE_SPARES) aqm_top:$(OWN_TOP_FINAL).odb:$(HANDOFF_TOP_SPARES)
 
 spare-map:
-	@for db in $(SLICE_ECO)/6_final.odb $(TOP_ECO3)/6_final.odb; do \
+	@for db in $(OWN_SLICE_FINAL).odb $(OWN_TOP_FINAL).odb; do \
 	  test -s $$db || { echo "spare_map: $$db is missing, so its map cannot be written; run make signoff first"; exit 1; }; \
 	done
 	mkdir -p $(SPARE_WORK)
-	SPARE_DB=$(SLICE_ECO)/6_final.odb SPARE_MAP=$(SPARE_WORK)/spare_map_aqm_slice.csv $(HANDOFF_OPENROAD) scripts/handoff/write_spare_map.tcl
-	SPARE_MAP=$(SPARE_WORK)/spare_map_aqm_slice.csv SPARE_CLUSTERS=$(HANDOFF_SLICE_SPARES) $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl
-	SPARE_DB=$(TOP_ECO3)/6_final.odb SPARE_MAP=$(SPARE_WORK)/spare_map_aqm_top.csv $(HANDOFF_OPENROAD) scripts/handoff/write_spare_map.tcl
-	SPARE_MAP=$(SPARE_WORK)/spare_map_aqm_top.csv SPARE_CLUSTERS=$(HANDOFF_TOP_SPARES) $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl
+	set -e; for level in $(SPARE_LEVELS); do \
+	  IFS=: read -r name db clusters <<< "$$level"; \
+	  SPARE_DB=$$db SPARE_MAP=$(SPARE_WORK)/spare_map_$$name.csv $(HANDOFF_OPENROAD) scripts/handoff/write_spare_map.tcl; \
+	  SPARE_DB=$$db SPARE_MAP=$(SPARE_WORK)/spare_map_$$name.csv SPARE_CLUSTERS=$$clusters $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl; \
+	done
 
 spare-map-bad: spare-map
 	sed '/^spare_00_buf,/d' $(SPARE_WORK)/spare_map_aqm_slice.csv > $(SPARE_WORK)/spare_map_missing_row.csv
@@ -161,6 +179,31 @@ spare-map-bad: spare-map
 	  echo "PASS: the spare map check rejected the map without spare_00_buf"; \
 	else \
 	  echo "FAIL: the spare map check did not report the missing spare_00_buf"; exit 1; \
+	fi
+
+# A copy of the slice with one more spare flop taken must map it as taken and pass,
+# and the same map with that row marked free must fail against the copy
+SPARE_TAKEN = $(SPARE_WORK)/taken
+
+spare-map-taken-bad:
+	mkdir -p $(SPARE_TAKEN)
+	SPARE_DB=$(OWN_SLICE_FINAL).odb SPARE_TAKEN_DB=$(SPARE_TAKEN)/aqm_slice.odb $(HANDOFF_OPENROAD) scripts/handoff/take_spare.tcl \
+	  > $(SPARE_TAKEN)/take.log 2>&1 || { tail -5 $(SPARE_TAKEN)/take.log; exit 1; }
+	grep "^take_spare:" $(SPARE_TAKEN)/take.log
+	SPARE_DB=$(SPARE_TAKEN)/aqm_slice.odb SPARE_MAP=$(SPARE_TAKEN)/spare_map.csv $(HANDOFF_OPENROAD) scripts/handoff/write_spare_map.tcl
+	SPARE_DB=$(SPARE_TAKEN)/aqm_slice.odb SPARE_MAP=$(SPARE_TAKEN)/spare_map.csv SPARE_CLUSTERS=$(HANDOFF_SLICE_SPARES) \
+	  $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl
+	spare=$$(sed -n 's/^take_spare: \(spare_[0-9]*_dfrbp\) .*/\1/p' $(SPARE_TAKEN)/take.log); \
+	grep -q "^$$spare,sg13g2_dfrbp_1,[^,]*,[^,]*,taken,CLK=clk " $(SPARE_TAKEN)/spare_map.csv \
+	  || { echo "FAIL: the map does not list $$spare as taken with its nets"; exit 1; }; \
+	sed "s/^\($$spare,[^,]*,[^,]*,[^,]*\),taken,/\1,free,/" $(SPARE_TAKEN)/spare_map.csv > $(SPARE_TAKEN)/spare_map_free.csv; \
+	status=0; SPARE_DB=$(SPARE_TAKEN)/aqm_slice.odb SPARE_MAP=$(SPARE_TAKEN)/spare_map_free.csv SPARE_CLUSTERS=$(HANDOFF_SLICE_SPARES) \
+	  $(HANDOFF_OPENROAD) scripts/handoff/check_spare_map.tcl > $(SPARE_TAKEN)/check_bad.log 2>&1 || status=$$?; \
+	cat $(SPARE_TAKEN)/check_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "spare_map: $$spare is taken in the database but free in the map" $(SPARE_TAKEN)/check_bad.log; then \
+	  echo "PASS: the spare map check rejected $$spare marked free"; \
+	else \
+	  echo "FAIL: the spare map check did not report $$spare marked free"; exit 1; \
 	fi
 
 # SPEF: each level's sign-off extraction at every corner
@@ -320,4 +363,4 @@ handoff-check-lef-bad-steps: handoff-sources
 	fi
 
 .PHONY: $(HANDOFF_ENTRIES) $(addsuffix -steps,$(HANDOFF_ENTRIES)) handoff-sources handoff-gds handoff-lef handoff-lib \
-	handoff-verilog handoff-spares handoff-spef handoff-sdc handoff-upf handoff-ir handoff-readback handoff-manifest spare-map spare-map-bad
+	handoff-verilog handoff-spares handoff-spef handoff-sdc handoff-upf handoff-ir handoff-readback handoff-manifest spare-map spare-map-bad spare-map-taken-bad

@@ -1,10 +1,10 @@
 # Own layout checks: TopMetal2 spacing, VDD_SW reach
 
-LAYOUT_WORK := build/layout_checks
-LAYOUT_GDS ?= build/aqm_top/results/ihp-sg13g2/aqm_top/eco3/6_final.gds
+LAYOUT_WORK ?= build/layout_checks
+LAYOUT_GDS ?= $(OWN_TOP_FINAL).gds
 LAYOUT_TOP ?= aqm_top
-LAYOUT_SLICE_LEF ?= build/aqm_slice/views/aqm_slice.lef
-LAYOUT_SLICE_GDS ?= build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.gds
+LAYOUT_SLICE_LEF ?= $(OWN_SLICE_VIEWS)/aqm_slice.lef
+LAYOUT_SLICE_GDS ?= $(OWN_SLICE_FINAL).gds
 LAYOUT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 LAYOUT_SWITCHED ?= u_slice2 u_slice3
 PYTHON_EXE ?= python3

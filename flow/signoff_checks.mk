@@ -4,22 +4,47 @@
 TOP_STAGE ?= final
 
 # Sign-off runs whose IR logs are added
-SLICE_IR_RUN ?= build/signoff/aqm_slice
-TOP_IR_RUN ?= build/signoff/aqm_top
+SLICE_IR_RUN ?= $(OWN_SLICE_RUN)
+TOP_IR_RUN ?= $(OWN_TOP_RUN)
 IR_CASES := tests/cases/ir_sum
-IR_WORK := build/own_checks/ir_sum
+IR_WORK = $(OWN_WORK)/ir_sum
+
+# Sign-off runs whose netlists and parasitics flat timing reads, each of which must have read its database
+FLAT_SLICE_RUN ?= $(OWN_SLICE_RUN)
+FLAT_TOP_RUN ?= $(OWN_TOP_RUN)
+FLAT_TIMING = FLAT_SLICE_DB=$(OWN_SLICE_FINAL).odb FLAT_TOP_DB=$(OWN_TOP_FINAL).odb tests/timing/run_flat.sh $(TOP_STAGE)
 
 # setup and hold of the linked block in every mode, at the slow and fast corners
 flat-timing:
-	tests/timing/run_flat.sh $(TOP_STAGE)
+	FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_WORK=$(OWN_WORK)/flat_timing $(FLAT_TIMING)
+
+# The slice named with a run that read another database must fail before any timing
+FLAT_BAD_RUN ?= $(FLAT_TOP_RUN)
+
+flat-timing-run-bad:
+	mkdir -p $(OWN_WORK)
+	status=0; FLAT_SLICE_RUN=$(FLAT_BAD_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_WORK=$(OWN_WORK)/flat_timing_bad $(FLAT_TIMING) \
+	  > $(OWN_WORK)/flat_run_bad.log 2>&1 || status=$$?; \
+	cat $(OWN_WORK)/flat_run_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^flat: $(FLAT_BAD_RUN) cannot stand for $(OWN_SLICE_FINAL).odb" $(OWN_WORK)/flat_run_bad.log \
+	    && ! grep -q "^flat: running" $(OWN_WORK)/flat_run_bad.log; then \
+	  echo "PASS: flat timing refused $(FLAT_BAD_RUN) for the slice"; \
+	else \
+	  echo "FAIL: flat timing did not refuse $(FLAT_BAD_RUN) for the slice"; exit 1; \
+	fi
+
+# Databases, views and named runs of the clock checks
+CLOCK_CHECK = CLOCK_SLICE_DB=$(OWN_SLICE_FINAL).odb CLOCK_SLICE_VIEWS=$(OWN_SLICE_VIEWS) \
+	CLOCK_SLICE_RUN=$(OWN_SLICE_RUN) CLOCK_TOP_RUN=$(OWN_TOP_RUN) \
+	$(if $(filter final,$(TOP_STAGE)),CLOCK_TOP_DB=$(OWN_TOP_FINAL).odb)
 
 # clock insertion and skew of the slice and the top at both corners, and the length of their leaf nets
 clock-tree:
-	tests/timing/run_clock_tree.sh $(TOP_STAGE)
+	$(CLOCK_CHECK) CLOCK_WORK=$(OWN_WORK)/clock_tree tests/timing/run_clock_tree.sh $(TOP_STAGE)
 
 # The length check must reject a copy of the top with one register moved 600 um from its leaf driver
 clock-tree-bad:
-	tests/timing/clock_tree_bad.sh $(TOP_STAGE)
+	$(CLOCK_CHECK) CLOCK_BAD_WORK=$(OWN_WORK)/clock_tree_bad tests/timing/clock_tree_bad.sh $(TOP_STAGE)
 
 # both levels' worst IR drop added for each rail, against 1.6% at the workload's power
 ir-sum:
@@ -46,4 +71,4 @@ ir-sum-bad:
 ir-cases:
 	python3 tests/power/make_ir_cases.py
 
-.PHONY: flat-timing clock-tree clock-tree-bad ir-sum ir-sum-bad ir-cases
+.PHONY: flat-timing flat-timing-run-bad clock-tree clock-tree-bad ir-sum ir-sum-bad ir-cases

@@ -66,8 +66,8 @@ def read_level(name, config_path, overrides, run):
     report_path = pathlib.Path(run) / "report.json"
     existing(report_path, f"sign-off report of {name}")
     report = json.loads(report_path.read_text())
-    if report.get("name") != name:
-        raise Missing(f"{report_path} is a run of {report.get('name')}, not {name}")
+    if report.get("name") != config_path.stem or report.get("top", name) != name:
+        raise Missing(f"{report_path} is a run of {report.get('name')} on {report.get('top')}, not {config_path.stem} on {name}")
     recorded = set(report.get("inputs", {}).values())
 
     # Every file handed off from the configuration must be the one that the run read
@@ -126,7 +126,7 @@ def commit():
         return subprocess.run(["git", "--no-optional-locks", *words], check=True, capture_output=True, text=True).stdout
     head = git("rev-parse", "HEAD").strip()
     changed = git("status", "--porcelain", "--untracked-files=no").strip()
-    untracked = git("ls-files", "--others", "--exclude-standard", "--", "flow/handoff.mk", "scripts/handoff").strip()
+    untracked = git("ls-files", "--others", "--exclude-standard", "--", "flow/handoff.mk", "flow/eco_checks.mk", "scripts/handoff").strip()
     return head + ("-dirty" if changed or untracked else "")
 
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Four-state simulation of the block in Icarus
 #   run.sh [--netlist] [plusargs]
-# With --netlist, TOP_STAGE=cts or place takes that stage of the top instead of the routed one.
+# With --netlist, TOP_STAGE=cts or place takes that stage of the top instead of the routed one,
+# and TOP_NETLIST and SLICE_NETLIST point it at other final netlists.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -37,7 +38,7 @@ if [[ ${1:-} == --netlist ]]; then
     printf 'read_db %s\nwrite_verilog %s\n' "$top_db" "$top_netlist" > "$work/write_top.tcl"
     openroad -no_init -threads 4 -exit "$work/write_top.tcl" > "$work/write_top.log" 2>&1
   fi
-  design=("$top_netlist" build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.v)
+  design=("$top_netlist" "${SLICE_NETLIST:-build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.v}")
   for netlist in "${design[@]}"; do
     if [[ ! -f $netlist ]]; then
       echo "fourstate: $netlist is missing"

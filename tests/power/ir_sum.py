@@ -99,6 +99,10 @@ def read_level(run, name, rails):
         if entry["net"] != rail:
             problems.append(f"{name}: {path} is for net {entry['net']}, not {rail}")
             continue
+
+        # Refuse a rail that was analysed without load, whose drop would pass any limit
+        if entry["power_w"] is not None and entry["power_w"] <= 0:
+            problems.append(f"{name}: {rail} carries no power in {path}, so its drop is not a figure")
         found[rail] = entry
 
     # A ground net is logged at 0 V, so every drop counts against the level's supply

@@ -1,24 +1,25 @@
 #!/usr/bin/env bash
 # Scan shift simulation of the final netlists in Icarus
-#   run.sh slice|top [--break|--stray]
+#   run.sh slice|top [--break|--stray|--taken]
 # TOP_STAGE=cts or place takes that stage of the top instead of the routed one.
+# SCAN_SLICE_NETLIST, SCAN_TOP_NETLIST and SCAN_WORK point it at another set.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 level=${1:?level: slice or top}
 mode=${2:-}
 top_stage=${TOP_STAGE:-final}
-work=build/own_checks/scan/$level
+work=${SCAN_WORK:-build/own_checks/scan}/$level
 mkdir -p "$work"
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-slice_netlist=build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.v
+slice_netlist=${SCAN_SLICE_NETLIST:-build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.v}
 top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
 start=$SECONDS
 
 # Write the netlist of an unrouted top when asked for it
 case $top_stage in
-  final) top_netlist=${top_results%/base}/eco3/6_final.v ;;
+  final) top_netlist=${SCAN_TOP_NETLIST:-${top_results%/base}/eco3/6_final.v} ;;
   cts)   top_db=$top_results/4_cts.odb ;;
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "scan: unknown top stage $top_stage"; exit 1 ;;
@@ -58,15 +59,40 @@ if [[ $mode == --stray ]]; then
   netlists[0]=$work/stray.v
 fi
 
+# Wire the first free spare flop of the slice into the logic, as an ECO takes one, for the run that must report it
+if [[ $mode == --taken ]]; then
+  spare=$(grep -oE -m1 "sg13g2_dfrbp_1 spare_[0-9]+_dfrbp \(\.RESET_B\(spare_[0-9]+_low_" "$slice_netlist" | cut -d' ' -f2 || true)
+  if [[ -z $spare ]]; then
+    echo "scan: no free spare flop in $slice_netlist"
+    echo "scan: FAIL"
+    exit 1
+  fi
+  sed "/ $spare (/,/;/ { s/\.CLK([^)]*)/.CLK(clk)/; s/\.RESET_B([^)]*)/.RESET_B(rst_n)/; s/\.D([^)]*)/.D(scan_en)/ }" \
+    "$slice_netlist" > "$work/taken.v"
+  echo "scan: $spare takes clk, rst_n and scan_en: $(grep -A3 " $spare (" "$work/taken.v" | tr -s ' \n' ' ')"
+  slice_netlist=$work/taken.v
+  netlists[-1]=$work/taken.v
+fi
+
 # Trace the chains
 echo "scan: tracing the chains"
+rm -f "$work/outside.txt"
 if ! python3 tests/scan/trace_chains.py --top "$top" --chains "$chains" --include "$work/chains.svh" \
-  --break-line "$work/break_line.txt" "${netlists[@]}"; then
+  --break-line "$work/break_line.txt" --outside "$work/outside.txt" "${netlists[@]}"; then
   echo "scan: FAIL"
   exit 1
 fi
 if [[ $mode == --stray ]]; then
   echo "scan: the chains passed with stray_flop in $top"
+  exit 0
+fi
+if [[ $mode == --taken ]]; then
+  if ! grep -q "/$spare\b" "$work/outside.txt"; then
+    echo "scan: the trace did not list $spare outside the chains"
+    echo "scan: FAIL"
+    exit 1
+  fi
+  echo "scan: PASS, $spare is listed outside the chains"
   exit 0
 fi
 
@@ -104,5 +130,10 @@ echo "scan: $((SECONDS - start)) s"
 if [[ $status -ne 0 ]] || grep -q "ERROR" "$log" || ! grep -q "^SCAN PASS" "$log"; then
   echo "scan: FAIL"
   exit 1
+fi
+
+# Name the spare flops that an ECO took, which no chain reaches
+if [[ -s $work/outside.txt ]]; then
+  echo "scan: spare flops taken into the logic, outside the chains: $(paste -sd' ' "$work/outside.txt")"
 fi
 echo "scan: PASS"

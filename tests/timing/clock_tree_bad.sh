@@ -5,7 +5,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 top_stage=${1:-final}
-work=build/own_checks/clock_tree_bad
+work=${CLOCK_BAD_WORK:-build/own_checks/clock_tree_bad}
 rm -rf "$work"
 mkdir -p "$work"
 start=$SECONDS

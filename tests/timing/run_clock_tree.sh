@@ -5,7 +5,7 @@ set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 top_stage=${1:-final}
-work=build/own_checks/clock_tree
+work=${CLOCK_WORK:-build/own_checks/clock_tree}
 mkdir -p "$work"
 rm -f "$work"/*.csv
 
@@ -17,10 +17,17 @@ table=$work/clock_tree.csv
 leaf_table=$work/clock_leaf_nets.csv
 start=$SECONDS
 
-# Find the parasitics of a database at one corner, sign-off's own extraction first
+# Find the parasitics of a database at one corner, sign-off's own extraction first.
+# A named run (CLOCK_SLICE_RUN, CLOCK_TOP_RUN) must have read exactly this database.
 pick_spef() {
-  local database=$1 corner=$2 run
-  if run=$(tests/timing/signoff_parasitics.py "$database" "$corner"); then
+  local database=$1 corner=$2 named=$3 run
+  if [[ -n $named ]]; then
+    if ! tests/timing/signoff_parasitics.py "$database" "$corner" --run "$named" > /dev/null; then
+      echo "clock: $named cannot stand for $database at $corner" >&2
+      return 1
+    fi
+    echo "$named/parasitics/$corner.spef"
+  elif run=$(tests/timing/signoff_parasitics.py "$database" "$corner"); then
     echo "$run/parasitics/$corner.spef"
   else
     echo "clock: no sign-off run read $database, so the flow's single-corner SPEF stands in at $corner" >&2
@@ -54,7 +61,11 @@ for level in aqm_slice aqm_top; do
     fi
     spef=
     if [[ $level == aqm_slice || $top_stage == final ]]; then
-      spef=$(pick_spef "$database" "$corner_name")
+      named=$([[ $level == aqm_slice ]] && echo "${CLOCK_SLICE_RUN:-}" || echo "${CLOCK_TOP_RUN:-}")
+      if ! spef=$(pick_spef "$database" "$corner_name" "$named"); then
+        failed+=("$level/$corner")
+        continue
+      fi
     fi
     status=0
     CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_DB=$database CLOCK_SPEF=$spef \

@@ -1,34 +1,34 @@
 #!/usr/bin/env bash
 # Flat timing of the block
 #   run_flat.sh [final|cts|place]
+# FLAT_SLICE_DB, FLAT_TOP_DB, FLAT_SLICE_RUN, FLAT_TOP_RUN and FLAT_WORK point it at another set.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
 top_stage=${1:-final}
-work=build/own_checks/flat_timing
+work=${FLAT_WORK:-build/own_checks/flat_timing}
 mkdir -p "$work"
-rm -f "$work"/*.csv "$work"/*.rpt
-slice_db=build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.odb
+slice_db=${FLAT_SLICE_DB:-build/aqm_slice/results/ihp-sg13g2/aqm_slice/eco2/6_final.odb}
+slice_run=${FLAT_SLICE_RUN:-build/signoff/aqm_slice}
+top_run=${FLAT_TOP_RUN:-build/signoff/aqm_top}
 top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
 table=$work/flat_timing.csv
 start=$SECONDS
 
-# Find the netlist and parasitics of one level at one corner.
-# Sign-off's own extraction is taken where a sign-off run read exactly this database,
-# else the flow's netlist and its single-corner SPEF.
+# Take the netlist and parasitics of one level at one corner from its named sign-off run.
+# The run must have read exactly this database, because a base and an ECO sign-off can sit side by side.
 pick() {
-  local database=$1 corner=$2 run
-  if run=$(tests/timing/signoff_parasitics.py "$database" "$corner"); then
-    echo "$run/layout/final.v $run/parasitics/$corner.spef"
-  else
-    echo "flat: no sign-off run read $database, so the flow's single-corner SPEF stands in at $corner" >&2
-    echo "${database%.odb}.v ${database%.odb}.spef"
+  local database=$1 corner=$2 run=$3
+  if ! tests/timing/signoff_parasitics.py "$database" "$corner" --run "$run" > /dev/null; then
+    echo "flat: $run cannot stand for $database at $corner" >&2
+    return 1
   fi
+  echo "$run/layout/final.v $run/parasitics/$corner.spef"
 }
 
 # Check the databases
 case $top_stage in
-  final) top_db=${top_results%/base}/eco3/6_final.odb ;;
+  final) top_db=${FLAT_TOP_DB:-${top_results%/base}/eco3/6_final.odb} ;;
   cts)   top_db=$top_results/4_cts.odb ;;
   place) top_db=$top_results/3_place.odb ;;
   *)     echo "flat: unknown top stage $top_stage"; exit 1 ;;
@@ -48,17 +48,32 @@ if [[ $top_stage != final ]]; then
   openroad -no_init -threads 4 -exit "$work/write_top.tcl" > "$work/write_top.log" 2>&1
 fi
 
-# Time every mode at each corner with each cell library, one corner per session
-failed=()
+# Find the inputs of both corners before any timing session
+echo "flat: slice $slice_db from run $slice_run"
+if [[ $top_stage == final ]]; then
+  echo "flat: top $top_db from run $top_run"
+fi
+declare -A inputs
 for corner in slow fast; do
   corner_name=$(case $corner in slow) echo slow_1p08V_125C ;; fast) echo fast_1p32V_m40C ;; esac)
-  read -r slice_netlist slice_spef < <(pick "$slice_db" "$corner_name")
-  if [[ $top_stage != final ]]; then
-    top_netlist=$work/aqm_top_$top_stage.v
-    top_spef=
-  else
-    read -r top_netlist top_spef < <(pick "$top_db" "$corner_name")
+  if ! inputs[slice_$corner]=$(pick "$slice_db" "$corner_name" "$slice_run"); then
+    echo "flat: FAIL"
+    exit 1
   fi
+  if [[ $top_stage != final ]]; then
+    inputs[top_$corner]="$work/aqm_top_$top_stage.v "
+  elif ! inputs[top_$corner]=$(pick "$top_db" "$corner_name" "$top_run"); then
+    echo "flat: FAIL"
+    exit 1
+  fi
+done
+
+# Time every mode at each corner with each cell library, one corner per session
+rm -f "$work"/*.csv "$work"/*.rpt
+failed=()
+for corner in slow fast; do
+  read -r slice_netlist slice_spef <<< "${inputs[slice_$corner]}"
+  read -r top_netlist top_spef <<< "${inputs[top_$corner]}"
   for cells in platform kit; do
     for mode in func func_sw_off shift; do
       run=${mode}_${corner}_$cells

@@ -1,0 +1,31 @@
+// APB handshake state for the induction
+
+module handshake_helpers (
+  input logic req_toggle,
+  input logic req_stage,
+  input logic req_sync,
+  input logic req_seen,
+  input logic issued,
+  input logic ack_toggle,
+  input logic ack_stage,
+  input logic ack_sync,
+  input logic busy
+);
+
+  logic [5:0] steps;
+
+  assign steps = {req_toggle ^ req_stage, req_stage ^ req_sync, req_sync ^ req_seen,
+                  req_seen ^ ack_toggle, ack_toggle ^ ack_stage, ack_stage ^ ack_sync};
+
+`ifdef FORMAL
+  // One request at most travels the toggle loop, and it keeps the APB half busy.
+  always_comb begin
+    assert ($countones(steps) <= 1);
+    assert (issued == (req_seen != ack_toggle));
+    if (req_toggle != ack_sync) begin
+      assert (busy);
+    end
+  end
+`endif
+
+endmodule
