@@ -53,7 +53,7 @@ ir-sum:
 # The script must pass the case within the limit and reject each bad case for its own reason
 ir-sum-bad:
 	tests/power/ir_sum.py --slice $(IR_CASES)/within/aqm_slice --top $(IR_CASES)/within/aqm_top
-	@mkdir -p $(IR_WORK); for case in over:"is over 1.6%" missing_rail:"no log for rail VDD_SW" unparsed:"unparsed line"; do \
+	@mkdir -p $(IR_WORK); for case in over:"is over 1.6%" missing_rail:"no log for rail VDD_SW" unparsed:"unparsed line" no_power:"carries no power"; do \
 	  name=$${case%%:*}; reason=$${case#*:}; \
 	  echo "ir-sum-bad: case $$name"; \
 	  if tests/power/ir_sum.py --slice $(IR_CASES)/$$name/aqm_slice --top $(IR_CASES)/$$name/aqm_top \

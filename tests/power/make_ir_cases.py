@@ -15,10 +15,11 @@ CASE_DROPS = {
     "over": {"aqm_top": {**WITHIN["aqm_top"], "VDD": 0.90}, "aqm_slice": {**WITHIN["aqm_slice"], "VDD": 0.80}},
     "missing_rail": {"aqm_top": {"VDD": 0.55, "VSS": 0.50}, "aqm_slice": WITHIN["aqm_slice"]},
     "unparsed": WITHIN,
+    "no_power": WITHIN,
 }
 
 
-def log_text(level, net, percent):
+def log_text(level, net, percent, power_w):
     supply = 0.0 if net == "VSS" else SUPPLY
     drop = SUPPLY * percent / 100
     worst = drop if net == "VSS" else SUPPLY - drop
@@ -28,7 +29,7 @@ def log_text(level, net, percent):
         "########## IR report #################",
         f"Net              : {net}",
         "Corner           : default",
-        f"Total power      : {POWER_W[level]:.2e} W",
+        f"Total power      : {power_w:.2e} W",
         f"Supply voltage   : {supply:.2e} V",
         f"Worstcase voltage: {worst:.2e} V",
         f"Average voltage  : {(supply + worst) / 2:.2e} V",
@@ -56,7 +57,9 @@ def main():
             folder = CASES / case / level / "ir"
             folder.mkdir(parents=True)
             for net, percent in rails.items():
-                text = log_text(level, net, percent)
+                # Log the top's VDD_SW with no power in the no_power case
+                power_w = 0.0 if case == "no_power" and level == "aqm_top" and net == "VDD_SW" else POWER_W[level]
+                text = log_text(level, net, percent, power_w)
 
                 # Break one line of the top's VDD log in the unparsed case
                 if case == "unparsed" and level == "aqm_top" and net == "VDD":
