@@ -16,6 +16,8 @@ formal-delivery-base:
 
 # Each proof must give a counterexample on a copy with its guard removed:
 # the sequencer without the ready gate, and a sweep that ends one cycle early.
+# The update counterexample is 75 steps deep, past the induction depth, so
+# it is searched by BMC.
 formal-delivery-bad:
 	@test -d $(FORMAL_RTL) || { echo "formal: $(FORMAL_RTL) is missing, run make eco-src first"; exit 1; }
 	rm -rf $(FORMAL_WORK)/bad
@@ -26,6 +28,6 @@ formal-delivery-bad:
 	sed -i "s/^      if (sweep_index == '1) begin/      if (sweep_index == 9'd510) begin/" $(FORMAL_WORK)/bad/rtl/aqm_slice_cfg.sv
 	grep -q "sweep_index == 9'd510" $(FORMAL_WORK)/bad/rtl/aqm_slice_cfg.sv
 	tests/formal/run.sh sweep $(FORMAL_WORK)/bad/rtl $(FORMAL_WORK)/bad --expect-fail
-	tests/formal/run.sh delivery $(FORMAL_WORK)/bad/rtl $(FORMAL_WORK)/bad --expect-fail
+	FORMAL_MODE=bmc FORMAL_DEPTH=100 tests/formal/run.sh delivery $(FORMAL_WORK)/bad/rtl $(FORMAL_WORK)/bad --expect-fail
 
 .PHONY: formal-delivery formal-delivery-base formal-delivery-bad

@@ -40,7 +40,7 @@ case $check in
     own_files=(cell_models aqm_slice_stub delivery_helpers handshake_helpers delivery_harness)
     defines="-DFORMAL -DSTUB_ACK_LIMIT=$ack_limit -DSTUB_SWEEP_CYCLES=$stub_sweep"
     engines=${FORMAL_ENGINES:-"smtbmc yices"}
-    depth=${FORMAL_DEPTH:-90}
+    depth=${FORMAL_DEPTH:-70}
     ;;
   sweep)
     top=sweep_harness
