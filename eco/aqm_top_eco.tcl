@@ -65,9 +65,12 @@ for {set group 0} {$group < 4} {incr group} {
   }
   puts "ECO: group $group: [$gate getName]/$ok_pin takes slice_ok, to be replaced by ~ready ([$ready getName])"
 
-  # Invert the ready into that input
-  lassign [eco_center $gate] x y
-  set inverter [eco_take inv $x $y]
+  # Invert the ready into that input, with the inverter beside the ready's driver
+  # The slice pin has no diffusion in its abstract, so a long ready net broke the antenna
+  # rule at the inverter's gate (raw_ready[1], 218.7 against 200 on Metal3) when the
+  # inverter sat beside the nor2; placed at the source, the long net is the inverter's own.
+  lassign [[$ready getFirstOutput] getAvgXY] found x y
+  set inverter [eco_take inv [expr {$x / $::eco_dbu}] [expr {$y / $::eco_dbu}]]
   set live_n [eco_new_net eco_slice_live_n$group]
   eco_connect $inverter A $ready
   eco_connect $inverter Y $live_n

@@ -124,8 +124,8 @@ eco-signoff-top: eco-top eco-configs
 eco-images: eco-top
 	IMAGE_DB=$(ECO_SLICE)/6_final.odb IMAGE_PNG=$(abspath runs/aqm_slice_eco_final.png) IMAGE_WIDTH=700 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/layout_image.tcl
-	IMAGE_DB=$(ECO_TOP)/6_final.odb IMAGE_PNG=$(abspath runs/aqm_top_eco_final.png) IMAGE_WIDTH=900 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/layout_image.tcl
+	ODB=$(ECO_TOP)/6_final.odb PNG=runs/aqm_top_eco_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui -threads 4 flow/aqm_top/save_image.tcl
 
 .PHONY: eco-src eco-base-src eco-configs eco-configs-update eco-slice-synth eco-top-synth eco-changed eco-slice eco-slice-views eco-top \
 	eco-signoff-slice eco-signoff-top eco-images
