@@ -13,6 +13,20 @@ aqm_slice,setup_slack_ns,0.268539
 aqm_slice,synth_cells,19179
 aqm_slice,timed_endpoints,20766
 aqm_slice,wire_length_um,1.23224e+06
+aqm_slice_eco,bench_group_mpps,60
+aqm_slice_eco,bench_latency_cycles,9
+aqm_slice_eco,cell_area_um2,344339
+aqm_slice_eco,core_area_um2,1.50368e+06
+aqm_slice_eco,die_area_um2,1.56181e+06
+aqm_slice_eco,excepted_endpoints,0
+aqm_slice_eco,exceptions,4
+aqm_slice_eco,hold_slack_ns,0.036266
+aqm_slice_eco,period_ns,8.333
+aqm_slice_eco,power_mw,25.1624
+aqm_slice_eco,setup_slack_ns,0.271773
+aqm_slice_eco,synth_cells,19251
+aqm_slice_eco,timed_endpoints,20772
+aqm_slice_eco,wire_length_um,1.23269e+06
 aqm_top,bench_group_mpps,60.002
 aqm_top,bench_latency_cycles,12
 aqm_top,cell_area_um2,314474
