@@ -42,3 +42,18 @@ aqm_top,setup_slack_ns,0.308688
 aqm_top,synth_cells,10193
 aqm_top,timed_endpoints,27543
 aqm_top,wire_length_um,2.02637e+06
+aqm_top_eco,bench_group_mpps,60.002
+aqm_top_eco,bench_latency_cycles,12
+aqm_top_eco,cell_area_um2,314474
+aqm_top_eco,core_area_um2,7.40253e+06
+aqm_top_eco,die_area_um2,7.49031e+06
+aqm_top_eco,excepted_endpoints,6162
+aqm_top_eco,exceptions,21
+aqm_top_eco,hold_slack_ns,0.075731
+aqm_top_eco,max_delays_ns,78.333
+aqm_top_eco,period_ns,8.333
+aqm_top_eco,power_mw,133.962
+aqm_top_eco,setup_slack_ns,0.301289
+aqm_top_eco,synth_cells,10243
+aqm_top_eco,timed_endpoints,27543
+aqm_top_eco,wire_length_um,2.02836e+06
