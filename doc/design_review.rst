@@ -894,7 +894,11 @@ fails, and passes on the patched RTL.
        after ``ISO_EN`` is cleared in traffic and after a minimum-length core
        reset. On the 1.1 RTL the run fails with "GAINS rewrite walk: 32 PI
        words match no update". ``make formal-delivery`` proves that no
-       update reaches a slice before its delivery after a reset is complete.
+       update reaches a slice before its delivery after a reset is complete,
+       with pclk tied to clk and slices that acknowledge a register write
+       in one or two cycles, as the slice's own proof shows. With the
+       interface's 8-cycle bound the delivery can be held back for at
+       least 159 cycles, which is not settled against the 512-cycle sweep.
    * - DR-66
      - F2. A ``SEED`` write that meets a generator step hands the raw seed to
        that descriptor. Flow 5 has ``TARGET`` 0, ``QPROT_THRESHOLD`` 65535,

@@ -64,6 +64,49 @@ headers of the files that each step read.
 Each figure below names its revision. If your chip flow times the block with
 the kit's revision 0.1.4, use the flat timing figures of that revision.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 is a metal-only ECO of release 1.1 that fixes two interface
+faults (F1 and F2 in *Gyumri-AQM release notes*). The figures here are of
+*ECO run 1*, the ECO on the databases of *Release run 3*; the release run of
+1.2 is still to be run. Every cell of both levels keeps its master and
+place, fill included, and the pins, outline, taps and TopMetal2 straps are
+those of 1.1 (sign-off's ``frozen`` check on each ECO database against its
+1.1 start).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it means for you
+   * - The slice's GDS differs in Metal1 to Metal4 and Via1 to Via3 alone;
+       Metal5 and the top metals are as in 1.1
+     - The slice abstract (``aqm_slice.lef``) is the same file as in 1.1.
+       Take the new slice GDS with the block's.
+   * - The block's GDS differs in Metal1 to Metal5 and Via1 to Via4 alone,
+       besides the slices; TopMetal1 and TopMetal2 are as in 1.1
+     - The base layers and the top metals of the chip's copy of the block
+       stay valid; only the lower metal masks change.
+   * - Four spares of slice cluster 00 and four spare inverters of the top
+       are connected (``spare_00_mux2``, ``spare_00_dfrbp``,
+       ``spare_00_a21oi``, ``spare_00_nor2``; ``spare_05_inv``,
+       ``spare_22_inv``, ``spare_06_inv``, ``spare_25_inv``)
+     - The spare maps mark them taken. The flop ``spare_00_dfrbp`` is
+       ``u_cfg.seed_defer`` on the clock leaf ``clknet_leaf_115_clk_regs``,
+       outside the scan chains, so each slice's chains are as long as in
+       1.1.
+   * - Timing views and netlists of both levels
+     - Block setup at the slow corner is +0.301 ns (+0.309 ns in 1.1) and
+       hold at the fast corner +0.076 ns; slice setup +0.272 ns and hold
+       +0.036 ns. Take the new Liberty views, netlists and SPEF of both
+       levels.
+   * - The sequencer sends every update to every ready slice that is not
+       held, and a ``SEED`` write that meets a generator step is loaded one
+       edge later
+     - See *Gyumri-AQM interface*, "PI update" and "Ordering and shared
+       resources". Software needs no change.
+
 Changes in release 1.1
 ----------------------
 
@@ -1064,8 +1107,10 @@ specification*, section "Spare cells".
 
 The hand-off lists every spare and its tie cells (``sg13g2_tielo``) of each
 level in ``spare_map_aqm_slice.csv`` and ``spare_map_aqm_top.csv``, one row
-each (``name, cell, x_um, y_um``, the cell's origin in the level's own
-coordinates). The name begins with the cluster number (``spare_07_nand2``).
+each (``name, cell, x_um, y_um, state, nets``: the cell's origin in the
+level's own coordinates, ``free`` or ``taken``, and for a taken spare the net
+on each pin). From release 1.2 the map marks the spares that the release's
+ECO took (see "Changes in release 1.2"). The name begins with the cluster number (``spare_07_nand2``).
 A spare of a slice lies in every copy of the slice, at the copy's placement
 and orientation. The spares of slices 2 and 3 are on VDD_SW, and the top's
 spares are on VDD.

@@ -68,6 +68,32 @@ route 45 min instead of 2 h), and the block gets ECO round 3, a hold repair
 after round 2. It closed the three items above. No release was declared on
 it, because the integration notes kept the figures of 1.0.
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 fixes two faults of releases 1.0 and 1.1, found by a functional
+review of the 1.1 RTL against *Gyumri-AQM interface* (*Gyumri-AQM design
+review*, DR-65 to DR-67), as a metal-only ECO on the signed-off databases of
+1.1:
+
+- F1. A broadcast register write in the cycle before an update tick dropped
+  that flow's PI update. The sequencer now takes the slice's ready and held
+  state alone. The block ECO connects four spare inverters.
+- F2. A ``SEED`` write that met a generator step handed the raw seed to that
+  descriptor. The load now waits one edge when it meets a step, and
+  ``SEED`` and the generator load together. The slice ECO connects a spare
+  flop, mux, a21oi and nor2.
+- The interface gives the edge at which each slice register field is
+  sampled for a descriptor in flight (F3), with no design change.
+
+The RTL of 1.1 stays in ``rtl/``, and ``make`` still builds the 1.1
+databases; ``eco/rtl.patch`` and ``eco/tests.patch`` make the patched copy
+from which the ECO levels are resynthesized, tested and proved. In *ECO run
+1* both ECO levels read SIGNOFF PASS (slice 31 checks, block 32) and also
+with ``--release``, with no cell added, removed, resized or moved. The
+release run, from a clean checkout of the release commit, is still to be
+run.
+
 Release 1.1
 -----------
 

@@ -1,8 +1,8 @@
 # Hand-off views of the slice and the block
 
-# Databases to hand off: base, the release 1.1 build, or eco, the databases after the release 1.2 ECO.
+# Databases to hand off: eco, the databases after the release 1.2 ECO, or base, the release 1.1 build.
 # Each set has its own configurations, sign-off runs and folders.
-HANDOFF_SET ?= base
+HANDOFF_SET ?= eco
 ifeq ($(HANDOFF_SET),base)
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_dev

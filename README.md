@@ -19,6 +19,37 @@ routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
+Release 1.2 is in preparation. It fixes two interface faults of releases
+1.0 and 1.1 (errata below) by a metal-only ECO on the signed-off databases
+of 1.1, on the spare cells that 1.1 added. The RTL patch, the new tests,
+the ECO scripts and the sign-off configurations of the ECO levels are in
+`eco/`, `scripts/eco/` and `signoff/aqm_*_eco.toml`. In *ECO run 1*, the
+ECO on the databases of *Release run 3*, both ECO levels read SIGNOFF PASS
+(slice 31 checks, block 32) and also with `--release`, with `frozen`
+holding the base layers, clock tree, pins and outline and `equiv` proving
+each ECO netlist against the resynthesized patched RTL. The release run of
+1.2 (`make signoff` from a clean checkout of the release commit) is still to
+be run, so the release of record is 1.1.
+
+### Errata of releases 1.0 and 1.1
+
+| id | fault | effect | fix in 1.2 |
+|---|---|---|---|
+| F1 (DR-65) | A broadcast register write in the cycle before an update tick drops that flow's PI update, since the sequencer gated `upd_valid` with a term that waits for every marked broadcast register | a stale PI state and a control step one walk late for that flow (15 of 256 updates lost in the review's case) | the sequencer takes the slice's ready and held state alone; four spare inverters in the block |
+| F2 (DR-66) | A `SEED` write that meets a generator step hands the raw seed to that descriptor | one wrong verdict per `SEED` write in traffic; a seed of 0 gives r = 0 | the load waits one cycle when it meets a step; a spare flop, mux, a21oi and nor2 in the slice |
+
+The interface also gives, as of 1.2, the edge at which each slice register
+field is sampled for a descriptor in flight (DR-67, no design change).
+
+| figure, *ECO run 1* | slice, 1.1 | slice, ECO | block, 1.1 | block, ECO |
+|---|---|---|---|---|
+| setup WNS, slow / fast | +0.269 / +3.773 ns | +0.272 / +3.772 ns | +0.309 / +2.759 ns | +0.301 / +2.759 ns |
+| hold WNS, slow / fast | +0.183 / +0.036 ns | +0.183 / +0.036 ns | +0.257 / +0.076 ns | +0.257 / +0.076 ns |
+| power | 25.15 mW | 25.16 mW | 133.92 mW | 133.96 mW |
+| spares taken | | 4 of 182 (cluster 00) | | 4 inverters of 245 |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| nets rerouted (sign-off's count) | | 25 | | 38 |
+
 Release 1.1 is commit `a504d16`. *Release run 3* built it from a clean
 checkout with an empty build folder: `make signoff` passed all 30 steps as
 they stand, `record` included, with the slice at SIGNOFF PASS (29 checks) and
@@ -115,8 +146,20 @@ timing also runs with the kit's revision 0.1.4.
   beside the ones it routes again (*ECO round 3 trial*). No margin is in the
   flow.
 
-`signoff/pending` is empty. The records of *Release run 1*, *Release run 2*
-and *Release run 3* give the steps, their times and the causes.
+- Release 1.2: the ECO's flop `u_cfg.seed_defer` (spare `spare_00_dfrbp`)
+  is a plain flop outside the scan chains, since the spare flops have no
+  scan input; `make scan-slice` names it. The delivery proof assumes pclk
+  tied to clk and a slice that acknowledges a register write in one or two
+  cycles (proved for the slice); with the interface's 8-cycle bound, a
+  bounded run found a slice still missing `SEED` 159 cycles after reset
+  under APB broadcast writes every 9 to 20 cycles, and whether that can
+  outlast the 512-cycle sweep was not settled (*ECO run 1*).
+- Release 1.2: the block's top-level bench cannot see an update that reaches
+  a slice during its sweep, because the slice ignores it; the formal proof
+  stands for that case.
+
+`signoff/pending` is empty. The records of *Release run 1*, *Release run 2*,
+*Release run 3* and *ECO run 1* give the steps, their times and the causes.
 
 ## Tools
 
@@ -133,7 +176,10 @@ make test
 ```
 
 It runs, in order: lock, design, bench, coverage and mutants of the slice and
-of the block; the slice flow through global placement; the
+of the block; the same checks of both ECO levels on the patched copy of the
+sources (`make eco-src`); the 1.2 tests on the 1.1 RTL, where exactly the two
+runs that hold the directed cases of the faults must fail
+(`make eco-tests-on-1.1`); the slice flow through global placement; the
 floorplan check on that database (a miss counts as open only where
 `signoff/pending` lists it); the floorplan check on a database with a flipped
 macro, which must fail; and `signoff run --early` on the placed slice and on a
@@ -154,8 +200,12 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make flat-timing`, `clock-tree`, `clock-tree-bad`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy with the reset margin into each slice, clock latency and skew with the length of every leaf net (300 um at the top), the IR sum of both levels |
 | `make layout-tm2`, `layout-tm2-bad`, `layout-vddsw`, `layout-vddsw-bad` | TopMetal2 spacing (TM2.bR) and VDD_SW reach on the block GDS |
 | `make top-early`, `slice-early` | early sign-off of the constraints |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, and every own check |
-| `make handoff`, `handoff-check-lib`, `handoff-check-lib-bad`, `handoff-check-lef`, `handoff-check-lef-bad` | the hand-off views of both levels into `build/handoff/` with a manifest, and the checks of the block's Liberty model and of both LEFs against the layout |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, every own check, then the 1.2 tests on the 1.1 RTL, the delivery proof, the ECO of both levels, their sign-off and every own check on the ECO databases |
+| `make handoff`, `handoff-check-lib`, `handoff-check-lib-bad`, `handoff-check-lef`, `handoff-check-lef-bad` | the hand-off views of both ECO levels into `build/handoff_eco/` with a manifest, and the checks of the block's Liberty model and of both LEFs against the layout; with `HANDOFF_SET=base`, those of release 1.1 into `build/handoff/` |
+| `make eco-src`, `eco-base-src`, `eco-slice-synth`, `eco-top-synth`, `eco-changed`, `eco-changed-bad` | the patched copy of the sources in `build/eco/src` (and the 1.1 RTL with the new tests in `build/eco/base`), its resynthesis at both levels with the base flow's settings, and the listing of the registers whose logic the patch changes |
+| `make eco-slice`, `eco-slice-views`, `eco-top`, `eco-images` | the metal-only ECO of each level on its signed-off 1.1 database, the slice's views after it, and the pictures |
+| `make eco-signoff-slice`, `eco-signoff-top`, `eco-checks` | sign-off of both ECO levels, and every own check on the ECO databases with its bad input (flat timing on the named runs `aqm_slice_eco` and `aqm_top_eco`) |
+| `make eco-tests-on-1.1`, `eco-tests-on-1.1-bad`, `formal-delivery`, `formal-delivery-bad` | the 1.2 tests on the 1.1 RTL, and the proof that no PI update reaches a slice before its broadcast registers have arrived after a reset |
 
 The kit's DRC deck does not flag the TopMetal2 wide-line spacing rule TM2.bR
 on a 4 um gap, so `make layout-tm2` stands in for it.
@@ -166,7 +216,10 @@ on a 4 um gap, so `make layout-tm2` stands in for it.
   floorplan, clocking, resets, power intent and test.
 - `doc/interface.rst`: every port and register, the verdict arithmetic and the
   outcome wherever two requests meet.
-- `doc/design_review.rst`: the review table of the plan and of the block power grid.
+- `doc/design_review.rst`: the review table of the plan, of the block power
+  grid and of the functional review of release 1.1.
+- `eco/`: the RTL patch and the test patch of release 1.2, the ECO scripts of
+  both levels and the registers that each must change.
 - `doc/integration.rst`: the integration notes for the chip (outline, pins,
   supplies, clocks, resets, the VDD_SW sequences, scan and the hand-off views).
 - `upf/aqm_top.upf`: the power intent. OpenROAD reads its power domains and
