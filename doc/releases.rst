@@ -89,8 +89,9 @@ review*, DR-65 to DR-67), as a metal-only ECO on the signed-off databases of
 The RTL of 1.1 stays in ``rtl/``, and ``make`` still builds the 1.1
 databases; ``eco/rtl.patch`` and ``eco/tests.patch`` make the patched copy
 from which the ECO levels are resynthesized, tested and proved. In *ECO run
-1* both ECO levels read SIGNOFF PASS (slice 31 checks, block 32) and also
-with ``--release``, with no cell added, removed, resized or moved. The
+1* both ECO levels read SIGNOFF PASS (slice 31 checks, block 32), and with
+``--release`` (slice 32, block 33), with no cell added, removed, resized or
+moved. The
 release run, from a clean checkout of the release commit, is still to be
 run.
 

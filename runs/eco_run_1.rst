@@ -94,6 +94,9 @@ slice sign-off, second                      16:58-17:25   FAIL: coverage, becaus
 slice sign-off, ``--record``                17:25-17:54   SIGNOFF PASS, 31 checks
 slice sign-off, ``--release``               17:55-18:10   SIGNOFF PASS, 32 checks
 block sign-off, ``--record``                17:55-18:23   SIGNOFF PASS, 32 checks
+block sign-off, ``--release``               18:24-18:37   SIGNOFF PASS, 33 checks
+``make handoff`` (ECO set)                  18:24-18:34   58 files in ``build/handoff_eco``, marked dirty
+                                                          (uncommitted documents at the time)
 ==========================================  ============  =============================================
 
 The first block sign-off ran on the first block ECO before the slice had
@@ -198,7 +201,39 @@ broadcast writes every 9 to 20 cycles; whether that can outlast the
 Own checks on the ECO databases
 -------------------------------
 
-OWNCHECKS
+Each own check ran on the ECO databases through ``flow/eco_checks.mk``, 4
+threads each, between 17:40 and 18:45. All passed, and every bad input
+failed as it should.
+
+==================================  ===========================================================
+check                               result
+==================================  ===========================================================
+``eco-scan-slice``, ``-bad``,       both chains flushed (2,170 bits in chain 1); the taken spare
+``-stray-bad``                      flop ``spare_00_dfrbp`` is named outside the chains
+``eco-scan-top``                    all 11 chains, 515 s
+``eco-fourstate-netlist``           pass on the final netlists, 185 s
+``eco-upf-check-final``, ``-bad``   pass; the planted buffer before a clamp fails
+``eco-spare-map``, ``-bad``,        4 spares taken in the slice, 4 inverters in the top, each
+``-taken-bad``                      with its nets; a map that marks one free fails
+``eco-layout-tm2``, ``eco-layout-   pass; the bridge and the cut fail
+vddsw``, ``-bad``
+``eco-flat-timing``                 platform cells: setup +0.283 ns slow, hold +0.032 ns fast;
+                                    kit cells: setup +0.042 ns slow, hold +0.018 ns fast; reset
+                                    recovery at least +1.689 ns, removal at least +0.657 ns;
+                                    read from the named runs ``aqm_slice_eco`` and
+                                    ``aqm_top_eco``, 1,119 s
+``eco-flat-timing-run-bad``         the 1.1 slice run named for the ECO slice is refused
+``eco-clock-tree``, ``-bad``        top skew 0.429 ns at the slow corner (aim 0.3 ns, not met,
+                                    as in 1.1); longest leaf net 217.8 um
+``eco-ir-sum``                      VSS 0.444%, VDD 0.386%, VDD_SW 0.172% against 1.6%
+``handoff-check-lib``, ``-bad``     pass at three corners, 3,022 slice input arcs; the bad
+                                    input fails
+``handoff-check-lef``, ``-bad``     pass; the bad input fails
+==================================  ===========================================================
+
+Flat timing misses the 0.1 ns goal of release 1.1 in the same three places
+as in *Release run 3*. Setup with the kit's cells is +0.042 ns (+0.050 ns
+in 1.1) inside each slice.
 
 Make
 ----

@@ -25,7 +25,7 @@ of 1.1, on the spare cells that 1.1 added. The RTL patch, the new tests,
 the ECO scripts and the sign-off configurations of the ECO levels are in
 `eco/`, `scripts/eco/` and `signoff/aqm_*_eco.toml`. In *ECO run 1*, the
 ECO on the databases of *Release run 3*, both ECO levels read SIGNOFF PASS
-(slice 31 checks, block 32) and also with `--release`, with `frozen`
+(slice 31 checks, block 32), and with `--release` (slice 32, block 33), with `frozen`
 holding the base layers, clock tree, pins and outline and `equiv` proving
 each ECO netlist against the resynthesized patched RTL. The release run of
 1.2 (`make signoff` from a clean checkout of the release commit) is still to
