@@ -244,6 +244,14 @@ ran every ECO step through its recipe and ended with exit 0. A second call
 after a change of the block script redid only the patched copy and the
 block ECO, as the content stamps decide.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``75e6201`` with an empty HOME, on an idle
+machine: "tests: 11 passed, 0 failed" in 850 s. The ECO levels' function
+checks took 52 s (slice) and 245 s (block), and the 1.2 tests on the 1.1
+RTL ran in the step ``eco-tests-fail-on-1.1``.
+
 Not run
 -------
 
