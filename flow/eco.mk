@@ -148,6 +148,7 @@ ECO_BASE_COPY ?= base
 
 eco-tests-on-1.1: eco-src
 	python3 scripts/eco/make_src.py --tests-only
+	mkdir -p build/signoff
 	@set -o pipefail; for entry in $(ECO_BASE_RUNS); do \
 	  level=$${entry%%:*}; run=$${entry#*:}; log=build/signoff/eco_base_$$level.log; \
 	  echo "eco-tests-on-1.1: $$level bench on the 1.1 RTL, expecting $$run alone to fail"; \
