@@ -244,6 +244,27 @@ ran every ECO step through its recipe and ended with exit 0. A second call
 after a change of the block script redid only the patched copy and the
 block ECO, as the content stamps decide.
 
+The ECO steps of ``make signoff`` then ran in that clone at ``75e6201``,
+from an empty ECO folder and no sign-off runs, 19:04 to 20:47:
+
+- ``eco-tests-on-1.1`` failed, because the clean build had no
+  ``build/signoff`` folder for its log; ``b8fc5b6`` makes it first, and
+  the check then passed there with its bad input.
+- ``formal-delivery`` and its bad input passed in 253 s, ``eco-changed``
+  in 60 s, ``eco-slice`` and ``eco-slice-views`` in about 12 min and
+  ``eco-top`` in 322 s.
+- The slice's and the block's netlists and DEFs and the slice's views are
+  byte-identical to those of the ECO above, which ran by hand.
+- The slice ECO sign-off read SIGNOFF PASS (31 checks, ``record`` 16 of 16
+  against the rows committed from the ECO above), and the block ECO
+  sign-off SIGNOFF PASS (32 checks, ``record`` included), in 1,574 s. The
+  lock check had nothing to compare in that clone.
+- ``eco-checks`` passed all 18 checks in 31 min, with the same flat timing
+  figures as above. Its ``flat-timing-run-bad`` passed there only because
+  the 1.1 slice run that it names does not exist in that clone, which is
+  also a refusal; in the build above it refused a run that read another
+  database.
+
 CI
 --
 
