@@ -49,7 +49,8 @@
       "+test=lap",
       "+test=bucket",
       "+test=registers",
-      "+test=aging"
+      "+test=aging",
+      "+test=inflight"
     ],
     "timescale": "1ns/1ps"
   },

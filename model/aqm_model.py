@@ -35,6 +35,16 @@ GAINS_RESET = (56295 << 16) | 2815
 SEED_RESET = 0x2545F491
 CONTROL_RESET = 0x7
 
+# Descriptor cycle in which the decision unit reads each register field. A
+# write sampled at edge s holds the new value from edge s + 1, so a descriptor
+# sampled at edge n uses it when s + 1 <= n + cycle.
+READ_CYCLE = {"idle_updates": 2, "coupling_shift": 2, "qprot_en": 5, "charge_shift": 6,
+              "aqm_en": 8, "classic_ecn": 8}
+
+# The generator steps for a descriptor at its edge 8. A SEED write sampled up
+# to edge 6 of the descriptor is loaded before that step, a later one after it.
+SEED_LOAD_LAST = 6
+
 
 def package_prob_w(root):
     text = (Path(root) / "rtl" / "aqm_pkg.sv").read_text()
@@ -198,6 +208,8 @@ class SliceModel:
         self.control = CONTROL_RESET
         self.seed = SEED_RESET
         self.rng = SEED_RESET
+        self.seed_loads = []
+        self.decision_log = [(None, self.decision_fields_now())]
         self.desc_overrun = 0
         self.report_overrun = 0
         self.last_desc = None
@@ -242,6 +254,19 @@ class SliceModel:
     def shifts_word(self):
         return pack_shifts(self.gain_shift, self.charge_shift, self.coupling_shift, self.idle_updates)
 
+    def decision_fields_now(self):
+        return {"idle_updates": self.idle_updates, "coupling_shift": self.coupling_shift,
+                "charge_shift": self.charge_shift, "qprot_en": (self.control >> 1) & 1,
+                "aqm_en": self.control & 1, "classic_ecn": (self.control >> 2) & 1}
+
+    def decision_field(self, name, desc_cycle):
+        """A register field as the decision unit reads it for the descriptor of desc_cycle"""
+        cycle = desc_cycle + READ_CYCLE[name]
+        for edge, fields in reversed(self.decision_log):
+            if edge is None or edge <= cycle:
+                return fields[name]
+        raise ValueError(f"no register value in cycle {cycle}")
+
     def config(self, cycle, write, addr, wdata):
         """Return the read data of one access, applied at the cycle it starts"""
         if self.in_reset:
@@ -274,17 +299,19 @@ class SliceModel:
                 self.charge_shift = (wdata >> 8) & 0x1F
                 self.coupling_shift = (wdata >> 16) & 0x3
                 self.idle_updates = (wdata >> 24) & 0x3
+                self.decision_log.append((cycle + 1, self.decision_fields_now()))
                 return 0
             return self.shifts_word()
         if addr == ADDR_CONTROL:
             if write:
                 self.control = wdata & 0x7
+                self.decision_log.append((cycle + 1, self.decision_fields_now()))
                 return 0
             return self.control
         if addr == ADDR_SEED:
             if write:
                 self.seed = wdata
-                self.rng = wdata if wdata else 1
+                self.seed_loads.append((cycle, wdata))
                 return 0
             return self.seed
         if addr == ADDR_STATUS:
@@ -370,71 +397,99 @@ class SliceModel:
 
     # descriptors
 
-    def low_latency_delay(self, flow, age_l, report_seen):
-        idle = self.idle_updates and age_l >= self.idle_updates and not report_seen
-        return 0 if idle else self.sojourn[flow] & 0xFFFF
-
-    def descriptor(self, cycle, word, now, pi_word=None, flow_entry=None):
-        """Verdict of one descriptor, or None when it gets none. now is the
-        unwrapped time at edge 7. pi_word and flow_entry replace the stored
-        words, to form the other verdict of an either-or case."""
+    def sample(self, cycle, word):
+        """What a descriptor sampled at cycle reads from the memories at its edge 1,
+        or None when it gets no verdict"""
         if self.in_reset:
             return None
         overrun = self.last_desc == cycle - 1
-        if pi_word is None and flow_entry is None:
-            self.last_desc = cycle
+        self.last_desc = cycle
         if overrun:
             self.desc_overrun = 1
             return None
-        d = unpack_desc(word)
-        flow = d["flow"]
-        low = is_low_latency(d["ecn"])
+        flow = unpack_desc(word)["flow"]
         phase = self.sweep_phase(cycle)
         if phase == "edge":
             raise ValueError(f"descriptor at cycle {cycle} while the sweep ends")
+        sample = {"cycle": cycle, "word": word, "plain": phase == "sweep"}
         if phase == "sweep":
-            return pack_verdict(flow, int(low), 0, 0, 0, 1)
-
-        entry = self.flow_table[flow] if flow_entry is None else flow_entry
-        if entry is None:
+            return sample
+        if self.flow_table[flow] is None:
             raise ValueError(f"descriptor of unwritten flow {flow} at cycle {cycle}")
-        state = self.pi[flow] if pi_word is None else pi_word
+        sample.update(entry=self.flow_table[flow], entry_old=self.flow_table_old[flow],
+                      pi=self.pi[flow], pi_old=self.pi_old[flow],
+                      seen_low=self.report_seen[flow][1], seen_low_old=self.report_seen_old[flow][1],
+                      delay_low=self.sojourn[flow] & 0xFFFF)
+        return sample
+
+    def decide(self, sample, now, either=None):
+        """Verdict of a sampled descriptor and the other verdict that an either-or
+        case accepts ("pi" for the PI word before an update, "flow" for the flow
+        entry before a write). Call it once the registers are written up to the
+        descriptor's edge 8. now is the unwrapped time at edge 7."""
+        cycle = sample["cycle"]
+        word = sample["word"]
+        d = unpack_desc(word)
+        low = is_low_latency(d["ecn"])
+        if sample["plain"]:
+            verdict = pack_verdict(d["flow"], int(low), 0, 0, 0, 1)
+            return verdict, verdict
+
+        r = self.draw(cycle)
+        alternative = None
+        if either == "pi":
+            if sample["pi_old"] is None:
+                raise ValueError(f"descriptor at cycle {cycle} has no earlier PI word")
+            # the PI word before an update goes with the reports seen before it
+            alternative = self.outcome(sample, d, r, now, sample["pi_old"], sample["entry"],
+                                       sample["seen_low"] or sample["seen_low_old"], False)
+        elif either == "flow":
+            if sample["entry_old"] is None:
+                raise ValueError(f"descriptor at cycle {cycle} has no earlier flow entry")
+            alternative = self.outcome(sample, d, r, now, sample["pi"], sample["entry_old"], sample["seen_low"], False)
+        verdict = self.outcome(sample, d, r, now, sample["pi"], sample["entry"], sample["seen_low"], True)
+        return verdict, verdict if alternative is None else alternative
+
+    def draw(self, cycle):
+        """Step the generator for the descriptor of cycle and return r"""
+        while self.seed_loads and self.seed_loads[0][0] <= cycle + SEED_LOAD_LAST:
+            value = self.seed_loads.pop(0)[1]
+            self.rng = value if value else 1
+        self.rng = xorshift32(self.rng)
+        return self.rng >> (32 - self.prob_w)
+
+    def outcome(self, sample, d, r, now, state, entry, seen_low, write_bucket):
+        cycle = sample["cycle"]
+        flow = d["flow"]
+        low = is_low_latency(d["ecn"])
         p, _, age_l, _ = self.pi_word.unpack(state)
         threshold = (entry >> 16) & 0xFFFF
         ramp_min = (entry >> 32) & 0xFFFF
         ramp_scale = entry >> 48
 
-        rng = xorshift32(self.rng)
-        if pi_word is None and flow_entry is None:
-            self.rng = rng
-        r = rng >> (32 - self.prob_w)
-
+        idle_updates = self.decision_field("idle_updates", cycle)
+        idle = idle_updates and age_l >= idle_updates and not seen_low
+        dl = 0 if idle else sample["delay_low"]
         pc = classic_prob(p, self.prob_w)
-        # the PI word before an update goes with the reports seen before it
-        seen = self.report_seen[flow][1] or (pi_word is not None and self.report_seen_old[flow][1])
-        dl = self.low_latency_delay(flow, age_l, seen)
-        pl = max(coupled_prob(p, self.coupling_shift, self.prob_w),
+        pl = max(coupled_prob(p, self.decision_field("coupling_shift", cycle), self.prob_w),
                  ramp_prob(dl, ramp_min, ramp_scale, self.prob_w))
-
-        aqm_en = self.control & 1
-        qprot_en = (self.control >> 1) & 1
-        classic_ecn = (self.control >> 2) & 1
 
         queue = int(low)
         drop = mark = redirected = 0
-        if low and qprot_en:
-            index = desc_bucket(word)
+        if low and self.decision_field("qprot_en", cycle):
+            index = desc_bucket(sample["word"])
             tag, expiry = self.bucket[index]
             expired = tag != flow or expiry <= now
             base = now if expired else expiry
-            expiry = min(base + charge_ticks(d["length"], pl, self.charge_shift), now + EXPIRY_CAP)
+            charge = charge_ticks(d["length"], pl, self.decision_field("charge_shift", cycle))
+            expiry = min(base + charge, now + EXPIRY_CAP)
             redirected = int(expiry - now > threshold)
-            if pi_word is None and flow_entry is None:
+            if write_bucket:
                 self.bucket[index] = (flow, expiry)
-        if aqm_en:
+        if self.decision_field("aqm_en", cycle):
             if not low:
                 if r < pc:
-                    if d["ecn"] == 2 and classic_ecn:
+                    if d["ecn"] == 2 and self.decision_field("classic_ecn", cycle):
                         mark = 1
                     else:
                         drop = 1

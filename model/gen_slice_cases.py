@@ -859,8 +859,203 @@ def registers_case(prob_w):
     return case
 
 
+# register writes that meet descriptors in flight
+
+DIRECTED_SEED = 0xFFF00000
+
+
+def draws(seed, count, prob_w):
+    """r of the next count descriptors after the generator loads seed"""
+    state = seed if seed else 1
+    values = []
+    for _ in range(count):
+        state = m.xorshift32(state)
+        values.append(state >> (32 - prob_w))
+    return values
+
+
+def inflight_case(prob_w, model=None):
+    case = Case("inflight", prob_w, seed=11)
+    if model is not None:
+        case.model = model
+    release = boot(case, value=0x000100, step=1, divider=1)
+    rand = case.random
+    prob_max = (1 << prob_w) - 1
+    length_charge = 1000
+    charge_shifts = (prob_w - 1, prob_w + 3)
+    charges = [m.charge_ticks(length_charge, prob_max, shift) for shift in charge_shifts]
+
+    # Flows by the field that changes their verdict. The ramp of a flow with a
+    # low-latency delay of 0xFFFF is full scale, or half of it for the seed flow.
+    directed, half, coupled, idle, charge, protect, enable, classic = 5, 6, 7, 8, 9, 10, 11, 12
+    full = dict(target=0, threshold=0xFFFF, ramp_min=0, ramp_scale=0xFFFF)
+    entries = {f: dict(full) for f in (directed, idle, enable)}
+    entries[half] = dict(full, ramp_scale=0x80)
+    entries[coupled] = dict(full, ramp_scale=0)
+    entries[classic] = dict(full, ramp_scale=0)
+    entries[charge] = dict(full, threshold=(charges[0] + charges[1]) // 2)
+    entries[protect] = dict(full, threshold=0)
+    case.phase(release, "program")
+    cycle = program(case, release, entries)
+
+    # With ALPHA 1, BETA 0, a target of 0 and no gain shift, p' after one update is the classic delay.
+    p_coupled = prob_max // 10
+    p_classic = prob_max - prob_max // 50
+    cycle = case.write(cycle, m.ADDR_GAINS, 1)
+    base_shifts = m.pack_shifts(0, prob_w - 1, 1, 1)
+    cycle = case.write(cycle, m.ADDR_SHIFTS, base_shifts)
+    start = even(max(cycle, sweep_end(release)) + 16)
+    case.phase(start, "set p' and ages")
+    case.report(start + 1, coupled, 0, p_coupled)
+    case.report(start + 5, classic, 0, p_classic)
+    for number, flow in enumerate((directed, half, idle, charge, protect, enable)):
+        case.report(start + 9 + 4 * number, flow, 1, 0xFFFF)
+
+    # two updates leave the idle flow at age_l 1 without a fresh report
+    u = start + 64
+    for flow in (coupled, classic, idle, idle):
+        case.update(u, flow)
+        u += UPDATE_SPACING
+    cycle = u
+    for flow in (coupled, classic, idle):
+        cycle = case.read(cycle, m.ADDR_PI_BASE + flow)
+    cycle = case.write(cycle, m.ADDR_GAINS, m.GAINS_RESET)
+
+    def pick_seed(tests):
+        """A seed after which each descriptor's r passes its test"""
+        while True:
+            seed = rand.getrandbits(32)
+            if all(test(r) for test, r in zip(tests, draws(seed, len(tests), prob_w))):
+                return seed
+
+    # SEED write that met the step in release 1.1, and two cycles either side
+    case.phase(cycle, "seed meets a step")
+    n = even(cycle + 16)
+    for offset in (5, 7, 9):
+        case.desc(n, directed, 1, 64)
+        case.write(n + offset, m.ADDR_SEED, DIRECTED_SEED, in_flight=True)
+        case.desc(n + 14, directed, 1, 64)
+        if offset == 7:
+            case.require(n, m.pack_verdict(directed, 1, 0, 1, 0, 0))
+        case.read(n + offset + 16, m.ADDR_SEED)
+        n += 48
+
+    # SEED write at every edge of a descriptor's pipeline, among seven descriptors
+    # at the full rate, with a random seed and with seed 0 at each edge
+    case.phase(n, "seed write sweep")
+    for offset in range(-3, 12):
+        for seed in (rand.getrandbits(32), 0):
+            for j in range(7):
+                case.desc(n + 2 * j, half, rand.choice(ECN_LOW), rand.randrange(64, 1518))
+            case.write(n + 6 + offset, m.ADDR_SEED, seed, in_flight=True)
+            case.read(n + 6 + offset + 12, m.ADDR_SEED)
+            n += 40
+    cycle = n
+
+    # Register writes in flight. Each trial loads a seed that makes every
+    # descriptor's verdict depend on the field, then sends seven descriptors at
+    # the full rate, and the write is sampled at the given offset from the
+    # middle one. A slot gives the ECN values, the test of r, a fresh bucket
+    # and a fixed length.
+    used = set()
+    never_full = lambda r: r < prob_max
+    coupled_low = m.coupled_prob(p_coupled, 1, prob_w)
+    coupled_high = m.coupled_prob(p_coupled, 3, prob_w)
+    slots = {
+        coupled: (ECN_LOW, lambda r: coupled_low <= r < coupled_high, False, None),
+        idle: (ECN_LOW, never_full, False, None),
+        charge: (ECN_LOW, never_full, True, length_charge),
+        protect: (ECN_LOW, never_full, True, None),
+        enable: (ECN_LOW, never_full, False, None),
+        classic: ((2,), lambda r: r < m.classic_prob(p_classic, prob_w), False, None),
+    }
+
+    def trial(cycle, flows, addr, value, offset):
+        tests = [slots[f][1] for f in flows]
+        cycle = case.write(cycle, m.ADDR_SEED, pick_seed(tests))
+        for j, flow in enumerate(flows):
+            ecns, _, fresh, length = slots[flow]
+            five_tuple = fresh_tuple(case, flow, used) if fresh else None
+            case.desc(cycle + 2 * j, flow, rand.choice(ecns), length or rand.randrange(64, 1518), five_tuple)
+        case.write(cycle + 6 + offset, addr, value, in_flight=True)
+        return cycle + 2 * len(flows) + 12
+
+    shifts_fields = [("coupling_shift", coupled, m.pack_shifts(0, prob_w - 1, 3, 1)),
+                     ("idle_updates", idle, m.pack_shifts(0, prob_w - 1, 1, 2)),
+                     ("charge_shift", charge, m.pack_shifts(0, charge_shifts[1], 1, 1))]
+    control_fields = [("qprot_en", protect, 0b101), ("aqm_en", enable, 0b110), ("classic_ecn", classic, 0b011)]
+    for addr, base, fields in ((m.ADDR_SHIFTS, base_shifts, shifts_fields), (m.ADDR_CONTROL, 0b111, control_fields)):
+        for name, flow, other in fields:
+            case.phase(cycle, f"{name} in flight")
+            value = base
+            for offset in range(-2, 11):
+                value = other if value == base else base
+                cycle = trial(cycle, [flow] * 7, addr, value, offset)
+            if value != base:
+                cycle = case.write(cycle, addr, base)
+
+        # one write that changes every field of the register, descriptors of each flow in turn
+        case.phase(cycle, "every field in flight")
+        flows = [flow for _, flow, _ in fields]
+        together = base
+        for _, _, other in fields:
+            together ^= base ^ other
+        value = base
+        for offset in range(-2, 11):
+            value = together if value == base else base
+            cycle = trial(cycle, [flows[(offset + j) % 3] for j in range(7)], addr, value, offset)
+        if value != base:
+            cycle = case.write(cycle, addr, base)
+        cycle = case.read(cycle, addr)
+    case.end(cycle + 40)
+    return case
+
+
+class SeedOverStep(m.SliceModel):
+    """The release 1.1 order, where a SEED write that meets a step replaces it"""
+
+    def draw(self, cycle):
+        loads = self.seed_loads
+        while loads and loads[0][0] <= cycle + m.SEED_LOAD_LAST:
+            value = loads.pop(0)[1]
+            self.rng = value if value else 1
+        if loads and loads[0][0] == cycle + m.SEED_LOAD_LAST + 1:
+            value = loads.pop(0)[1]
+            self.rng = value if value else 1
+            return self.rng >> (32 - self.prob_w)
+        return super().draw(cycle)
+
+
+def check_inflight(prob_w, case):
+    """Rebuild the in-flight case with each read edge moved by one cycle and with
+    the release 1.1 seed order, and fail unless each changes a verdict"""
+    expected = [verdict for _, verdict, _ in case.verdicts]
+
+    def compare(label, model=None):
+        other = inflight_case(prob_w, model).run()
+        changed = sum(a != b for a, (_, b, _) in zip(expected, other.verdicts))
+        print(f"inflight: {label} changes {changed} verdicts")
+        if changed == 0:
+            raise ValueError(f"inflight: the case does not see {label}")
+
+    compare("release 1.1 seed order", SeedOverStep(prob_w))
+    for delta in (-1, 1):
+        m.SEED_LOAD_LAST += delta
+        try:
+            compare(f"seed load up to edge {m.SEED_LOAD_LAST}")
+        finally:
+            m.SEED_LOAD_LAST -= delta
+    for name in list(m.READ_CYCLE):
+        for delta in (-1, 1):
+            m.READ_CYCLE[name] += delta
+            try:
+                compare(f"{name} read in cycle {m.READ_CYCLE[name]}")
+            finally:
+                m.READ_CYCLE[name] -= delta
+
+
 BUILDERS = [workload, reset_case, sojourn_case, pi_case, wrap_case, scrub_case, lap_case, bucket_case,
-            registers_case, aging_case]
+            registers_case, aging_case, inflight_case]
 
 
 def main():
@@ -874,6 +1069,8 @@ def main():
             continue
         events, verdicts = case.write_files(directory, COMMAND)
         print(f"{case.name}: {events} events, {verdicts} verdicts, end at cycle {case.end_cycle}")
+        if case.name == "inflight":
+            check_inflight(prob_w, case)
 
 
 if __name__ == "__main__":

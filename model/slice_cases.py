@@ -56,6 +56,7 @@ class Case:
         self.report_cycles = set()
         self.quiet_desc = []
         self.quiet_update = []
+        self.required = {}
 
     # time base
 
@@ -119,19 +120,21 @@ class Case:
         self.events.append(Event(cycle, KIND_UPDATE, flow=flow,
                                  alternative=classic_delay_alternative))
 
-    def config(self, cycle, write, addr, wdata=0, after_update=False, cut=False, open_data=False):
+    def config(self, cycle, write, addr, wdata=0, after_update=False, cut=False, open_data=False, in_flight=False):
         """One access. after_update allows a PI update sampled before the cycle of a
-        gain write, cut allows a reset to end a read, and open_data leaves the read
-        data unchecked."""
+        gain write, cut allows a reset to end a read, open_data leaves the read
+        data unchecked, and in_flight lets a register write meet descriptors in the
+        pipeline."""
         if cut and write:
             raise ValueError(f"{self.name}: only a read may be cut by a reset")
-        if write and addr in (m.ADDR_SHIFTS, m.ADDR_CONTROL, m.ADDR_SEED):
+        if write and addr in (m.ADDR_SHIFTS, m.ADDR_CONTROL, m.ADDR_SEED) and not in_flight:
             self.quiet_desc.append((cycle + REGISTER_WINDOW[0], cycle + REGISTER_WINDOW[1]))
         if write and addr in (m.ADDR_GAINS, m.ADDR_SHIFTS):
             low = 0 if after_update else CONFIG_WINDOW[0]
             self.quiet_update.append((cycle + low, cycle + CONFIG_WINDOW[1]))
         self.events.append(Event(cycle, KIND_CONFIG, write=int(write), addr=addr, wdata=wdata,
-                                 after_update=after_update, cut=cut, open_data=open_data))
+                                 after_update=after_update, cut=cut, open_data=open_data,
+                                 in_flight=in_flight))
         return cycle + CONFIG_SPACING + 2
 
     def free_desc(self, cycle):
@@ -145,8 +148,12 @@ class Case:
     def free_update(self, cycle):
         return not any(low <= cycle <= high for low, high in self.quiet_update)
 
-    def write(self, cycle, addr, wdata, after_update=False):
-        return self.config(cycle, True, addr, wdata, after_update=after_update)
+    def write(self, cycle, addr, wdata, after_update=False, in_flight=False):
+        return self.config(cycle, True, addr, wdata, after_update=after_update, in_flight=in_flight)
+
+    def require(self, cycle, verdict):
+        """Fix the verdict that the descriptor of cycle must get"""
+        self.required[cycle] = verdict
 
     def read(self, cycle, addr, wdata=None, cut=False, open_data=False):
         if wdata is None:
@@ -215,7 +222,7 @@ class Case:
                     raise ValueError(f"{self.name}: descriptor meets flow write at {cycle}")
                 if near(updates_by_flow.get(addr >> 1, []), cycle, CONFIG_WINDOW):
                     raise ValueError(f"{self.name}: update meets flow write at {cycle}")
-            if write and addr in (m.ADDR_SHIFTS, m.ADDR_CONTROL, m.ADDR_SEED):
+            if write and addr in (m.ADDR_SHIFTS, m.ADDR_CONTROL, m.ADDR_SEED) and not config.fields["in_flight"]:
                 if near(all_descs, cycle, REGISTER_WINDOW):
                     raise ValueError(f"{self.name}: descriptor meets register write at {cycle}")
             if write and addr in (m.ADDR_GAINS, m.ADDR_SHIFTS):
@@ -238,12 +245,24 @@ class Case:
 
     # model run
 
+    def decide(self, event, sample):
+        cycle = event.cycle
+        if any(cycle < start <= cycle + m.SLICE_LATENCY for start, _ in self.resets):
+            return
+        verdict, alternative = self.model.decide(sample, self.time_at(cycle + 7), event.fields["either"])
+        self.verdicts.append((cycle, verdict, alternative))
+
     def run(self):
         self.check_windows()
         self.events.sort(key=lambda e: (e.cycle, EVENT_ORDER[e.kind]))
         model = self.model
         pending_release = None
+        sampled = []
+        # decide once every register write that the descriptor can see is in
+        decide_after = max(max(m.READ_CYCLE.values()), m.SEED_LOAD_LAST + 1)
         for event in self.events:
+            while sampled and sampled[0][0].cycle + decide_after <= event.cycle:
+                self.decide(*sampled.pop(0))
             if pending_release is not None and event.cycle >= pending_release:
                 model.release_reset(pending_release, self.time_at(pending_release))
                 pending_release = None
@@ -264,25 +283,15 @@ class Case:
             elif event.kind == KIND_UPDATE:
                 model.update(event.cycle, fields["flow"], fields["alternative"])
             elif event.kind == KIND_DESC:
-                now = self.time_at(event.cycle + 7)
-                alternative = None
-                if fields["either"] == "pi":
-                    alternative = model.descriptor(event.cycle, fields["word"], now,
-                                                   pi_word=model.pi_old[fields["flow"]])
-                elif fields["either"] == "flow":
-                    alternative = model.descriptor(event.cycle, fields["word"], now,
-                                                   flow_entry=model.flow_table_old[fields["flow"]])
-                verdict = model.descriptor(event.cycle, fields["word"], now)
-                if any(event.cycle < start <= event.cycle + m.SLICE_LATENCY for start, _ in self.resets):
-                    verdict = None
-                if verdict is not None:
-                    if alternative is None:
-                        alternative = verdict
-                    self.verdicts.append((event.cycle, verdict, alternative))
+                sample = model.sample(event.cycle, fields["word"])
+                if sample is not None:
+                    sampled.append((event, sample))
             elif event.kind == KIND_READY:
                 expected = model.ready(event.cycle)
                 if expected != bool(fields["value"]):
                     raise ValueError(f"{self.name}: ready check at {event.cycle} disagrees with the model")
+        for event, sample in sampled:
+            self.decide(event, sample)
         return self
 
     # case files
@@ -318,6 +327,10 @@ class Case:
 
     def write_files(self, directory, command):
         self.run()
+        found = {cycle: verdict for cycle, verdict, _ in self.verdicts}
+        for cycle, verdict in self.required.items():
+            if found.get(cycle) != verdict:
+                raise ValueError(f"{self.name}: descriptor of cycle {cycle} gets {found.get(cycle)}, not {verdict:04x}")
         end = Event(self.end_cycle, KIND_END, verdicts=len(self.verdicts))
         last = max(e.cycle for e in self.events)
         if end.cycle <= last + 12:

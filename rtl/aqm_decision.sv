@@ -15,6 +15,7 @@ module aqm_decision
   input  logic                classic_ecn,
   input  logic                seed_load,
   input  logic [31:0]         seed_value,
+  output logic                random_step,
 
   input  logic                desc_valid,
   input  logic [FLOW_W-1:0]   desc_flow,
@@ -287,12 +288,14 @@ module aqm_decision
   assign random_step2 = random_step1 ^ (random_step1 >> 17);
   assign random_next  = random_step2 ^ (random_step2 << 5);
 
+  assign random_step = valid[7] && !plain[7];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       random_state <= SEED_RESET;
     end else if (seed_load) begin
       random_state <= seed_value == '0 ? 32'd1 : seed_value;
-    end else if (valid[7] && !plain[7]) begin
+    end else if (random_step) begin
       random_state <= random_next;
     end
   end

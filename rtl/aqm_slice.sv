@@ -46,6 +46,7 @@ module aqm_slice
   logic                classic_ecn;
   logic                seed_load;
   logic [31:0]         seed_value;
+  logic                random_step;
   logic                sweep_active;
   logic [BUCKET_W-1:0] sweep_index;
 
@@ -154,6 +155,7 @@ module aqm_slice
     .classic_ecn    (classic_ecn),
     .seed_load      (seed_load),
     .seed_value     (seed_value),
+    .random_step    (random_step),
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
     .slice_ready    (slice_ready)
@@ -234,6 +236,7 @@ module aqm_slice
     .classic_ecn      (classic_ecn),
     .seed_load        (seed_load),
     .seed_value       (seed_value),
+    .random_step      (random_step),
     .desc_valid       (desc_hold_valid),
     .desc_flow        (desc_flow),
     .desc_length      (desc_length),

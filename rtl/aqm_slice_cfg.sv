@@ -45,6 +45,7 @@ module aqm_slice_cfg
   output logic                  aqm_en,
   output logic                  qprot_en,
   output logic                  classic_ecn,
+  input  logic                  random_step,
   output logic                  seed_load,
   output logic [31:0]           seed_value,
 
@@ -130,6 +131,7 @@ module aqm_slice_cfg
   logic        overrun_desc;
   logic        overrun_report;
   logic        write_register;
+  logic        seed_write;
   logic [31:0] register_rdata;
 
   assign alpha = gains[15:0];
@@ -148,8 +150,24 @@ module aqm_slice_cfg
   end
 
   assign write_register = reg_done && write_q;
-  assign seed_load      = write_register && addr_q == SREG_SEED;
+  assign seed_write     = write_register && addr_q == SREG_SEED;
   assign seed_value     = wdata_q;
+
+  // load the seed when the generator does not step
+  // A SEED write that meets a step is loaded at the next edge, after the
+  // descriptor has drawn from the stepped state. Steps are at least two
+  // cycles apart, and wdata_q holds until the edge after cfg_ack.
+  logic seed_defer;
+
+  assign seed_load = seed_defer || (seed_write && !random_step);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_defer <= 1'b0;
+    end else begin
+      seed_defer <= seed_write && random_step;
+    end
+  end
 
   // latch a request, serve it, acknowledge for one cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -208,7 +226,6 @@ module aqm_slice_cfg
       aqm_en         <= CONTROL_RESET[0];
       qprot_en       <= CONTROL_RESET[1];
       classic_ecn    <= CONTROL_RESET[2];
-      seed           <= SEED_RESET;
     end else if (write_register) begin
       case (addr_q)
         SREG_GAINS: begin
@@ -225,12 +242,18 @@ module aqm_slice_cfg
           qprot_en    <= wdata_q[1];
           classic_ecn <= wdata_q[2];
         end
-        SREG_SEED: begin
-          seed <= wdata_q;
-        end
         default: begin
         end
       endcase
+    end
+  end
+
+  // write the seed with the generator's load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed <= SEED_RESET;
+    end else if (seed_load) begin
+      seed <= wdata_q;
     end
   end
 

@@ -158,17 +158,22 @@ module aqm_top
   );
 
   // update sequencer
+  // It skips a slice that is held or not ready. slice_ok also waits for the
+  // broadcast registers and stays for STATUS alone.
+  logic [3:0]        slice_live;
   logic [3:0]        upd_valid;
   logic [FLOW_W-1:0] upd_flow;
 
+  assign slice_live = slice_ready & ~slice_held;
+
   aqm_update_seq u_update_seq (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .enable   (upd_en),
-    .period   (upd_period),
-    .slice_ok (slice_ok),
-    .upd_valid(upd_valid),
-    .upd_flow (upd_flow)
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .enable    (upd_en),
+    .period    (upd_period),
+    .slice_live(slice_live),
+    .upd_valid (upd_valid),
+    .upd_flow  (upd_flow)
   );
 
   // slice resets

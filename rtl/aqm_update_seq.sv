@@ -7,7 +7,7 @@ module aqm_update_seq
   input  logic              rst_n,
   input  logic              enable,
   input  logic [15:0]       period,
-  input  logic [3:0]        slice_ok,
+  input  logic [3:0]        slice_live,
   output logic [3:0]        upd_valid,
   output logic [FLOW_W-1:0] upd_flow
 );
@@ -39,14 +39,16 @@ module aqm_update_seq
     end
   end
 
-  // A slice that is held, not ready or still receiving broadcast registers
-  // skips the update, and its flow is taken up again on the next walk.
+  // A slice that is held or not ready skips the update, and its flow is
+  // taken up again on the next walk. A slice is not ready until the sweep
+  // after its reset has ended, long after its broadcast registers have
+  // arrived, so a broadcast write in flight does not hold the update back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_valid <= '0;
       upd_flow  <= '0;
     end else begin
-      upd_valid <= {4{fire}} & slice_ok;
+      upd_valid <= {4{fire}} & slice_live;
       if (fire) begin
         upd_flow <= flow;
       end

@@ -76,6 +76,7 @@ module aqm_slice_tb;
   logic [63:0]  expected [0:VERDICT_DEPTH-1];
 
   string test;
+  string cases;
   string stim_file;
   string verdict_file;
   real   period_ns;
@@ -403,6 +404,9 @@ module aqm_slice_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/";
+    end
 
     // load the case
     for (int i = 0; i < STIM_DEPTH; i++) begin
@@ -411,8 +415,8 @@ module aqm_slice_tb;
     for (int i = 0; i < VERDICT_DEPTH; i++) begin
       expected[i] = '0;
     end
-    stim_file = {"tests/cases/slice_", test, ".stim"};
-    verdict_file = {"tests/cases/slice_", test, ".verdicts"};
+    stim_file = {cases, "slice_", test, ".stim"};
+    verdict_file = {cases, "slice_", test, ".verdicts"};
     $readmemh(stim_file, stim);
     $readmemh(verdict_file, expected);
     for (int i = 0; i < STIM_DEPTH; i++) begin

@@ -30,6 +30,13 @@ module aqm_top_tb;
   localparam int CORE_SWEEP_DELAY = 4;
   localparam int ISO_SWEEP_DELAY  = 6;
 
+  // Cycles from the pclk edge of the access phase of the write that sets
+  // UPD_EN to the first update, less UPD_PERIOD, and from the access phase of
+  // a broadcast write to the edge that loads the top's copy. Also taken from
+  // the RTL, they only centre the sweep of write timing on the update.
+  localparam int FIRE_LEAD  = 4;
+  localparam int WRITE_LEAD = 8;
+
   // register map
   localparam logic [15:0] ADDR_ID            = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL       = 16'h0004;
@@ -262,6 +269,17 @@ module aqm_top_tb;
   // PI watch state
   watch_t   watch [$];
   setting_t setting [GROUPS][$];
+
+  // broadcast writes during PI walks
+  logic [31:0] walk_gains    [2][FLOWS];
+  logic [31:0] walk_shifts   [2][FLOWS];
+  logic [15:0] sweep_address [FLOWS];
+  logic [31:0] sweep_value   [FLOWS];
+  longint      first_fire;
+  int          walk_wrong;
+  int          walk_either;
+  int          walk_stale;
+  int          walk_writes;
 
   // ---------------------------------------------------------------------------
   // Bench class
@@ -1767,6 +1785,324 @@ module aqm_top_tb;
       write_control(32'h0);
       wait_cycles(40);
       check_time_frozen();
+      check_counters();
+      broadcast_walks();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // Broadcast writes and slice resets against the PI walk
+    // ---------------------------------------------------------------------------
+
+    function automatic bit is_traffic_flow(int group, int flow);
+      foreach (traffic_flow[group][n]) if (traffic_flow[group][n] == flow) return 1;
+      return 0;
+    endfunction
+
+    function automatic void show_walk(input string phase, input bit stale_given);
+      $display("[%0.0f ns] %s: %0d PI words match no update", $realtime, phase, walk_wrong);
+      if (walk_either != 0) $display("[%0.0f ns] %s: %0d PI words differ between the settings on either side of a write",
+                                     $realtime, phase, walk_either);
+      if (stale_given) $display("[%0.0f ns] %s: %0d PI words differ from an update with the stale setting",
+                                $realtime, phase, walk_stale);
+      if (walk_wrong != 0) fail($sformatf("%s: %0d PI words match no update", phase, walk_wrong));
+    endfunction
+
+    function automatic void show_writes();
+      $display("[%0.0f ns] %0d writes of GAINS during the walk", $realtime, walk_writes);
+    endfunction
+
+    // one setting for the update of every flow
+    function automatic void walk_setting(input logic [31:0] gains, input logic [31:0] shifts);
+      for (int f = 0; f < FLOWS; f++) begin
+        walk_gains[0][f]  = gains;
+        walk_gains[1][f]  = gains;
+        walk_shifts[0][f] = shifts;
+        walk_shifts[1][f] = shifts;
+      end
+    endfunction
+
+    // One classic report for every flow of the groups. With traffic_idle the
+    // traffic flows report a delay of 0, which takes their p' back to 0 and keeps
+    // it there in later walks, so their verdicts do not depend on the walks.
+    task automatic walk_reports(input logic [3:0] groups, input int delay_base, input int delay_span,
+                                input bit traffic_idle);
+      set_traffic(MODE_FULL, 0, 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        longint base = edge_count + 8;
+        if (!groups[g]) continue;
+        for (int f = 0; f < FLOWS; f++) begin
+          int delay = delay_base + random_range(delay_span);
+          if (traffic_idle && is_traffic_flow(g, f)) delay = 0;
+          schedule(g, base + 2 * f, 1, 0, {96'd0, make_report(f, 0, delay)});
+        end
+      end
+      wait_directed();
+    endtask
+
+    // Start the sequencer at UPD_PERIOD 64, the first update of flow 0 at first_fire.
+    task automatic start_walk();
+      reg_write(ADDR_UPD_PERIOD, 32'd64);
+      upd_period = 32'd64;
+      write_control(top_control | 32'h2);
+      first_fire = edges_at(apb_setup + PCLK_PERIOD) + FIRE_LEAD + 64;
+    endtask
+
+    task automatic stop_walk();
+      write_control(top_control & ~32'h2);
+      wait_cycles(40);
+    endtask
+
+    task automatic wait_edge(input longint target);
+      while (edge_count < target) @(negedge clk);
+    endtask
+
+    // Read every PI word of the groups after a walk that updated each flow once,
+    // with the setting before or after the write nearest to its update. The
+    // stale setting, when given, is one that no update may use.
+    task automatic check_walk_settings(input logic [3:0] groups, input string phase, input bit stale_given,
+                                       input logic [31:0] stale_gains, input logic [31:0] stale_shifts);
+      walk_wrong  = 0;
+      walk_either = 0;
+      walk_stale  = 0;
+      for (int i = 0; i < GROUPS * FLOWS; i++) begin
+        int g = i / FLOWS;
+        int f = i % FLOWS;
+        if (groups[g]) begin
+          logic [31:0] data;
+          logic [31:0] expect_old   = pi_next(pi_word[g][f], flow_entry[g][f][15:0], delay_c[g][f], reported_c[g][f],
+                                              reported_l[g][f], walk_gains[0][f], walk_shifts[0][f]);
+          logic [31:0] expect_new   = pi_next(pi_word[g][f], flow_entry[g][f][15:0], delay_c[g][f], reported_c[g][f],
+                                              reported_l[g][f], walk_gains[1][f], walk_shifts[1][f]);
+          logic [31:0] expect_stale = pi_next(pi_word[g][f], flow_entry[g][f][15:0], delay_c[g][f], reported_c[g][f],
+                                              reported_l[g][f], stale_gains, stale_shifts);
+          reg_read(pi_address(g, f), data);
+          if (expect_old !== expect_new) walk_either++;
+          if (stale_given && expect_stale !== expect_old && expect_stale !== expect_new) walk_stale++;
+          if (data !== expect_old && data !== expect_new) begin
+            walk_wrong++;
+            if (walk_wrong <= 6) begin
+              $display("[%0.0f ns] %s: PI word of group %0d flow %0d is %h, expected %h or %h from %h", $realtime,
+                       phase, g, f, data, expect_old, expect_new, pi_word[g][f]);
+            end
+          end
+          pi_word[g][f]    = data;
+          reported_c[g][f] = 0;
+          reported_l[g][f] = 0;
+        end
+      end
+      show_walk(phase, stale_given);
+    endtask
+
+    // Take the PI words of the groups as they are, after a walk that cleared every report flag.
+    task automatic reload_pi(input logic [3:0] groups);
+      for (int i = 0; i < GROUPS * FLOWS; i++) begin
+        int g = i / FLOWS;
+        int f = i % FLOWS;
+        if (groups[g]) begin
+          logic [31:0] data;
+          reg_read(pi_address(g, f), data);
+          pi_word[g][f]    = data;
+          reported_c[g][f] = 0;
+          reported_l[g][f] = 0;
+        end
+      end
+    endtask
+
+    // After a slice reset, one classic report for every flow but the traffic
+    // flows, 32 cycles ahead of its first update that comes at least 48 cycles
+    // after the edge when every slice was seen ready, then stop the walk after
+    // one more round. Updates between the sweep and the report leave the swept
+    // word as it is.
+    task automatic walk_after_ready(input logic [3:0] groups, input longint ready_edge);
+      longint first_turn = (ready_edge + 48 - first_fire + 63) / 64;
+      if (first_turn < 0) first_turn = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!groups[g]) continue;
+        group_mode[g] = MODE_FULL;
+        for (longint k = first_turn; k < first_turn + FLOWS; k++) begin
+          int flow = int'(k % FLOWS);
+          if (is_traffic_flow(g, flow)) continue;
+          schedule(g, first_fire + 64 * k - 32, 1, 0, {96'd0, make_report(flow, 0, 20000 + random_range(40000))});
+        end
+      end
+      wait_edge(first_fire + 64 * (first_turn + FLOWS - 1) + 24);
+      stop_walk();
+      wait_directed();
+    endtask
+
+    // Release 1.1 dropped the update of the flow whose turn came in the cycle
+    // after a broadcast write reached the top. GAINS is rewritten with its own
+    // value for a whole walk, so every update must still happen.
+    task automatic gains_rewrite_walk();
+      $display("[%0.0f ns] GAINS rewritten with its own value through a PI walk, slices 2 and 3 held", $realtime);
+      write_control(32'h1);
+      broadcast(ADDR_GAINS, GAINS_RESET, 0);
+      broadcast(ADDR_SHIFTS, SHIFTS_RESET & ~32'h0300_0000, 0);
+      walk_reports(4'h3, 60000, 1, 0);
+      walk_setting(copy_gains, copy_shifts);
+      walk_writes = 0;
+      start_walk();
+      while (edge_count < first_fire + 64 * (FLOWS - 1) + 24) begin
+        reg_write(ADDR_GAINS, copy_gains);
+        walk_writes++;
+      end
+      stop_walk();
+      show_writes();
+      check_walk_settings(4'h3, "GAINS rewrite walk", 0, '0, '0);
+    endtask
+
+    // Each update meets a write of one broadcast register. The write timing
+    // sweeps 22 cycles across the update, in three passes for each register,
+    // which start the transfers at different phases of pclk against clk.
+    task automatic broadcast_sweep_walk();
+      logic [31:0] gains_pair  [2] = '{{16'd56295, 16'd2815}, {16'd9000, 16'd30000}};
+      logic [31:0] shifts_pair [2];
+      logic [31:0] gains;
+      logic [31:0] shifts;
+      $display("[%0.0f ns] a broadcast write across every PI update, all four groups", $realtime);
+      write_control(32'h0);
+      wait_ready(4'hF);
+      shifts_pair[0] = (SHIFTS_RESET & ~32'h0300_001F) | 32'd24;
+      shifts_pair[1] = (SHIFTS_RESET & ~32'h0300_001F) | 32'd23;
+      broadcast(ADDR_GAINS, gains_pair[0], 0);
+      broadcast(ADDR_SHIFTS, shifts_pair[0], 0);
+      walk_reports(4'hF, 61000, 4000, 1);
+
+      // the writes and the settings on either side of each
+      gains  = copy_gains;
+      shifts = copy_shifts;
+      for (int k = 0; k < FLOWS; k++) begin
+        walk_gains[0][k]  = gains;
+        walk_shifts[0][k] = shifts;
+        case (k / 64)
+          0: begin
+            sweep_address[k] = ADDR_GAINS;
+            sweep_value[k]   = gains_pair[(k + 1) % 2];
+            gains            = sweep_value[k];
+          end
+          1: begin
+            sweep_address[k] = ADDR_SHIFTS;
+            sweep_value[k]   = shifts_pair[(k + 1) % 2];
+            shifts           = sweep_value[k];
+          end
+          2: begin
+            sweep_address[k] = ADDR_SLICE_CONTROL;
+            sweep_value[k]   = (k % 2 == 0) ? 32'h5 : 32'h7;
+          end
+          default: begin
+            sweep_address[k] = ADDR_SEED;
+            sweep_value[k]   = random32();
+          end
+        endcase
+        walk_gains[1][k]  = gains;
+        walk_shifts[1][k] = shifts;
+      end
+
+      start_walk();
+      for (int k = 0; k < FLOWS; k++) begin
+        int offset = (k % 64) % 22 - 11;
+        wait_edge(first_fire + 64 * k + offset - WRITE_LEAD);
+        reg_write(sweep_address[k], sweep_value[k]);
+        case (sweep_address[k])
+          ADDR_GAINS:         copy_gains   = sweep_value[k];
+          ADDR_SHIFTS:        copy_shifts  = sweep_value[k];
+          ADDR_SLICE_CONTROL: copy_control = sweep_value[k];
+          default:            copy_seed    = sweep_value[k];
+        endcase
+      end
+      wait_edge(first_fire + 64 * (FLOWS - 1) + 24);
+      stop_walk();
+      for (int g = 0; g < GROUPS; g++) begin
+        slice_gains[g]   = copy_gains;
+        slice_shifts[g]  = copy_shifts;
+        slice_control[g] = copy_control;
+        rng[g]           = seed_state(copy_seed);
+      end
+      check_walk_settings(4'hF, "broadcast sweep walk", 0, '0, '0);
+    endtask
+
+    // Slices 2 and 3 leave isolation in mid-traffic while the walk runs, with
+    // GAINS and SHIFTS away from their reset values. Their updates after the
+    // sweep must use the written values.
+    task automatic isolation_walk();
+      logic [31:0] gains  = {16'd60000, 16'd30000};
+      logic [31:0] shifts = (SHIFTS_RESET & ~32'h0300_001F) | 32'd24;
+      longint ready_edge;
+      $display("[%0.0f ns] slices 2 and 3 released in mid-traffic during a PI walk", $realtime);
+
+      // Move TIME on, which restarts the prescaler, because a tick is due every
+      // 65536 cycles and the walks since freeze_time may have passed one. A move
+      // back would leave buckets that the scrubber rewrote since looking live.
+      set_time(now_ticks + 24'd16);
+      write_control(32'h1);
+      broadcast(ADDR_GAINS, gains, 0);
+      broadcast(ADDR_SHIFTS, shifts, 0);
+      start_walk();
+      desc_gap       = 2;
+      desc_percent   = 60;
+      report_percent = 50;
+      set_traffic(MODE_FULL, 1, 1);
+      wait_cycles(1000);
+      for (int g = 2; g < GROUPS; g++) begin
+        group_mode[g]     = MODE_OFF;
+        random_descs[g]   = 0;
+        random_reports[g] = 0;
+      end
+      write_control(32'h2);
+      wait_ready(4'hF);
+      ready_edge = edge_count;
+      walk_after_ready(4'hC, ready_edge);
+      drain();
+      walk_setting(gains, shifts);
+      check_walk_settings(4'hC, "walk after the release of slices 2 and 3", 1, GAINS_RESET, SHIFTS_RESET);
+      check_time_frozen();
+    endtask
+
+    // A core reset of the minimum length in mid-traffic during a walk, then new
+    // values of GAINS and SHIFTS and a walk started while every slice sweeps.
+    task automatic core_reset_walk();
+      logic [31:0] gains  = {16'd40000, 16'd12000};
+      logic [31:0] shifts = (SHIFTS_RESET & ~32'h0300_001F) | 32'd23;
+      longint ready_edge;
+      $display("[%0.0f ns] core reset of %0.1f ns in mid-traffic during a PI walk", $realtime, RESET_LENGTH);
+      set_time(now_ticks + 24'd16);
+      start_walk();
+      set_traffic(MODE_FULL, 1, 1);
+      wait_cycles(600);
+      #(0.5 + real'(random_range(int'(period_ns * 1000.0) - 1000)) / 1000.0);
+      rst_n = 1'b0;
+      core_reset_asserted();
+      #(RESET_LENGTH);
+      rst_n = 1'b1;
+      traffic_hold = 1;
+      fork core_reset_released(); join_none
+      wait_pclk(5);
+      broadcast(ADDR_GAINS, gains, 0);
+      broadcast(ADDR_SHIFTS, shifts, 0);
+      start_walk();
+      write_control(32'h2);
+      wait_ready(4'hF);
+      ready_edge = edge_count;
+      wait (!plain_window);
+      walk_after_ready(4'hF, ready_edge);
+      walk_setting(gains, shifts);
+      check_walk_settings(4'hF, "walk after a core reset", 1, GAINS_RESET, SHIFTS_RESET);
+    endtask
+
+    // The earlier traffic leaves report flags that the model does not follow, so
+    // a walk without reports clears them before the PI words are taken.
+    task automatic broadcast_walks();
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int f = 0; f < FLOWS; f++) begin
+          if (!is_traffic_flow(g, f)) write_flow(g, f, {random32(), 16'(random_range(20000))});
+        end
+      end
+      pi_walk();
+      reload_pi(4'hF);
+      gains_rewrite_walk();
+      broadcast_sweep_walk();
+      isolation_walk();
+      core_reset_walk();
       check_counters();
     endtask
 
