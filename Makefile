@@ -63,8 +63,6 @@ FORCE:
 -include flow/layout_checks.mk
 -include flow/signoff_checks.mk
 -include flow/handoff.mk
--include flow/eco.mk
--include flow/eco_checks.mk
 -include flow/formal.mk
 
 .PHONY: help cases bench mutants test signoff top-early-synth top-early

@@ -73,13 +73,14 @@ if {[info exists ::aqm_flow_constraints]} {
   set reset_synchronizers [all_clocks]
 } else {
   set core_crossing_ends [get_pins {u_apb.core_req_*/D u_apb.u_req_sync.stage1*/D}]
-  set apb_crossing_ends [get_pins {u_apb.prdata*/D u_apb.response_ok*/D u_apb.u_ack_sync.stage1*/D u_apb.u_link_sync.stage1*/D}]
-  set reset_synchronizers [get_cells {u_core_reset.stage* u_apb.u_apb_reset.stage* u_apb.u_apb_link_reset.stage* u_apb.u_core_link_reset.stage*}]
+  set apb_crossing_ends [get_pins {u_apb.prdata*/D u_apb.response_ok*/D u_apb.u_ack_sync.stage1*/D u_apb.u_link_sync.stage1*/D u_apb.u_apb_link_reset.stage1*/D}]
+  set reset_synchronizers [get_cells {u_core_reset.stage* u_apb.u_apb_reset.stage*}]
 }
 
 # Clock domain crossings
-# Every crossing is a toggle or level into a two-flop synchronizer, or data that the source domain holds until the
-# synchronized toggle qualifies it two destination edges later. One destination period bounds each path and keeps
+# Every crossing is a toggle or level into a two-flop synchronizer (the core reset into the APB half's link-reset
+# synchronizer among them), or data that the source domain holds until the synchronized toggle qualifies it two
+# destination edges later. One destination period bounds each path and keeps
 # the skew between the bits of a held word well inside that window. Hold does not apply across unrelated clocks.
 # The bounds end on the capture registers of the APB slave, so that any other path between the clocks is timed
 # as a synchronous one.
@@ -89,8 +90,9 @@ set_false_path -hold -from [get_clocks pclk] -to $core_crossing_ends
 set_false_path -hold -from [get_clocks clk] -to $apb_crossing_ends
 
 # Asynchronous resets
-# rst_n and presetn are asserted at any time and released through a synchronizer in each domain. The bound of one
-# clk period covers both destinations, and hold does not apply to an asynchronous pin. The bound ends on the
+# rst_n and presetn are asserted and released at any time. Each enters one synchronizer, which asserts and releases
+# its domain's reset on that domain's clock edges, so everything after the synchronizer is timed. The bound of one
+# clk period covers both destinations, and hold does not apply to a port that changes at any time. The bound ends on the
 # synchronizer registers, because routing hangs antenna diodes on the reset nets and each diode input is an
 # endpoint of its own.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n presetn}] -to $reset_synchronizers

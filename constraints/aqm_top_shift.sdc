@@ -46,7 +46,7 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # Crossing capture registers
 set core_crossing_ends [get_pins {u_apb.core_req_*/D u_apb.u_req_sync.stage1*/D}]
-set apb_crossing_ends [get_pins {u_apb.prdata*/D u_apb.response_ok*/D u_apb.u_ack_sync.stage1*/D u_apb.u_link_sync.stage1*/D}]
+set apb_crossing_ends [get_pins {u_apb.prdata*/D u_apb.response_ok*/D u_apb.u_ack_sync.stage1*/D u_apb.u_link_sync.stage1*/D u_apb.u_apb_link_reset.stage1*/D}]
 
 # Crossings between the two shift clocks
 # No chain runs from one clock to the other, so only the functional crossings join them, and their

@@ -5,6 +5,7 @@
     "rtl/aqm_clock_gate.sv",
     "rtl/aqm_sync.sv",
     "rtl/aqm_reset_sync.sv",
+    "rtl/aqm_reset_edge_sync.sv",
     "rtl/aqm_sram_2p_ctrl.sv",
     "rtl/aqm_sram_1p_256x64.sv",
     "rtl/aqm_sram_2p_256x32.sv",

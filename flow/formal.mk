@@ -1,25 +1,17 @@
 # Formal proofs: no PI update reaches a slice before its broadcast registers
 
 FORMAL_WORK := build/formal
-FORMAL_RTL := build/eco/src/rtl
+FORMAL_RTL := rtl
 
-# proofs on the patched RTL, which eco-src must have made
 formal-delivery:
-	@test -d $(FORMAL_RTL) || { echo "formal: $(FORMAL_RTL) is missing, run make eco-src first"; exit 1; }
-	tests/formal/run.sh sweep $(FORMAL_RTL) $(FORMAL_WORK)/patched
-	tests/formal/run.sh delivery $(FORMAL_RTL) $(FORMAL_WORK)/patched
-
-# the same proofs on the 1.1 RTL
-formal-delivery-base:
-	tests/formal/run.sh sweep rtl $(FORMAL_WORK)/base
-	tests/formal/run.sh delivery rtl $(FORMAL_WORK)/base
+	tests/formal/run.sh sweep $(FORMAL_RTL) $(FORMAL_WORK)/rtl
+	tests/formal/run.sh delivery $(FORMAL_RTL) $(FORMAL_WORK)/rtl
 
 # Each proof must give a counterexample on a copy with its guard removed:
 # the sequencer without the ready gate, and a sweep that ends one cycle early.
 # The update counterexample is 75 steps deep, past the induction depth, so
 # it is searched by BMC.
 formal-delivery-bad:
-	@test -d $(FORMAL_RTL) || { echo "formal: $(FORMAL_RTL) is missing, run make eco-src first"; exit 1; }
 	rm -rf $(FORMAL_WORK)/bad
 	mkdir -p $(FORMAL_WORK)/bad/rtl
 	cp $(FORMAL_RTL)/*.sv $(FORMAL_WORK)/bad/rtl/
@@ -30,4 +22,4 @@ formal-delivery-bad:
 	tests/formal/run.sh sweep $(FORMAL_WORK)/bad/rtl $(FORMAL_WORK)/bad --expect-fail
 	FORMAL_MODE=bmc FORMAL_DEPTH=100 tests/formal/run.sh delivery $(FORMAL_WORK)/bad/rtl $(FORMAL_WORK)/bad --expect-fail
 
-.PHONY: formal-delivery formal-delivery-base formal-delivery-bad
+.PHONY: formal-delivery formal-delivery-bad

@@ -1,8 +1,9 @@
 # Hand-off views of the slice and the block
 
-# Databases to hand off: eco, the databases after the release 1.2 ECO, or base, the release 1.1 build.
+# Databases to hand off: base, the layout of the present RTL, or eco, the databases of the release 1.2
+# metal-only ECO, which only a checkout of the commit that the README names builds.
 # Each set has its own configurations, sign-off runs and folders.
-HANDOFF_SET ?= eco
+HANDOFF_SET ?= base
 ifeq ($(HANDOFF_SET),base)
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_dev

@@ -4,11 +4,15 @@ module aqm_apb (
   input  logic        pclk,
   input  logic        presetn,
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_mode,
 
   input  logic        psel,
+  // A transfer starts on psel; the address and data are valid from the
+  // setup phase and the master holds them until pready.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pwrite,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] paddr,
@@ -29,63 +33,55 @@ module aqm_apb (
 );
 
   // resets of both halves
+  // Every reset here asserts and releases on the clock edges of its domain,
+  // so no register sees an input change between its clock edges. presetn
+  // resets only the APB half's transfer state: the request and acknowledge
+  // toggles stay in step, so an access that the core half holds completes
+  // there and its response is dropped. The core reset, which already asserts
+  // on clk edges, resets the core half of the handshake and reaches the APB
+  // half's handshake registers through a synchronizer on pclk.
   logic apb_rst_n;
-  logic link_rst_in_n;
   logic apb_link_rst_n;
+  logic response_rst_n;
   logic core_link_rst_n;
 
-  aqm_reset_sync u_apb_reset (
+  aqm_reset_edge_sync u_apb_reset (
     .clk      (pclk),
     .rst_in_n (presetn),
     .scan_mode(scan_mode),
     .rst_out_n(apb_rst_n)
   );
 
-  // Either reset holds both halves of the handshake, so that no toggle is
-  // left out of step when one side is reset alone.
-  assign link_rst_in_n = presetn & rst_n;
-
-  aqm_reset_sync u_apb_link_reset (
+  aqm_reset_edge_sync u_apb_link_reset (
     .clk      (pclk),
-    .rst_in_n (link_rst_in_n),
+    .rst_in_n (core_rst_n),
     .scan_mode(scan_mode),
     .rst_out_n(apb_link_rst_n)
   );
 
-  aqm_reset_sync u_core_link_reset (
-    .clk      (clk),
-    .rst_in_n (link_rst_in_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(core_link_rst_n)
-  );
+  // Both terms change just after pclk edges.
+  assign response_rst_n  = apb_rst_n & apb_link_rst_n;
+  assign core_link_rst_n = core_rst_n;
 
   // APB input registers
   logic        in_psel;
-  logic        in_penable;
   logic        in_pwrite;
   logic [13:0] in_paddr;
   logic [31:0] in_pwdata;
-  logic        setup_phase;
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       in_psel    <= 1'b0;
-      in_penable <= 1'b0;
       in_pwrite  <= 1'b0;
       in_paddr   <= '0;
       in_pwdata  <= '0;
     end else begin
       in_psel    <= psel;
-      in_penable <= penable;
       in_pwrite  <= pwrite;
       in_paddr   <= paddr[15:2];
       in_pwdata  <= pwdata;
     end
   end
-
-  // Start on the registered setup phase: the address and data are valid
-  // there, and every setup phase is followed by an access phase.
-  assign setup_phase = in_psel & ~in_penable;
 
   // link state seen from pclk
   logic core_up;
@@ -117,37 +113,49 @@ module aqm_apb (
   logic        resp_error;
   logic [31:0] resp_rdata;
 
-  assign issue = setup_phase & ~busy & link_ready;
+  // A request is outstanding from its toggle until its acknowledge has
+  // passed the synchronizer.
+  logic outstanding;
+
+  assign outstanding = ack_sync != req_toggle;
 
   always_ff @(posedge pclk or negedge apb_link_rst_n) begin
     if (!apb_link_rst_n) begin
       req_toggle <= 1'b0;
-      req_write  <= 1'b0;
-      req_addr   <= '0;
-      req_wdata  <= '0;
     end else if (issue) begin
       req_toggle <= ~req_toggle;
-      req_write  <= in_pwrite;
-      req_addr   <= in_paddr;
-      req_wdata  <= in_pwdata;
     end
   end
 
-  // decide how a transfer ends
-  // A setup phase sampled while the APB half was still in reset leaves an
-  // access phase with no transfer behind it. End such an access with an
-  // error, as otherwise pready would never rise.
+  // The held request has no reset: a reset of the APB half would change it
+  // while the core half may be loading it. It is read only on a change of the
+  // synchronized toggle, which the link resets keep in step.
+  always_ff @(posedge pclk) begin
+    if (issue) begin
+      req_write <= in_pwrite;
+      req_addr  <= in_paddr;
+      req_wdata <= in_pwdata;
+    end
+  end
+
+  // start a transfer and decide how it ends
+  // A transfer is open with no request behind it from its registered setup
+  // phase, or from an access phase whose setup phase the APB half sampled in
+  // reset, until it issues its request. It waits while a request from before
+  // an APB reset is outstanding, and the master holds the address and data
+  // through the access phase.
   logic closing;
   logic response_ok;
-  logic missed_setup;
+  logic start;
   logic refuse;
   logic abandon;
   logic respond;
 
-  assign missed_setup = in_psel & in_penable & ~busy & ~pready & ~closing;
-  assign refuse       = ~busy & ((setup_phase & ~link_ready) | missed_setup);
-  assign abandon      = busy & ~link_ready;
-  assign respond      = busy & link_ready & (ack_sync == req_toggle);
+  assign start   = in_psel & ~busy & ~pready & ~closing;
+  assign issue   = start & link_ready & ~outstanding;
+  assign refuse  = start & ~link_ready;
+  assign abandon = busy & ~link_ready;
+  assign respond = busy & link_ready & ~outstanding;
 
   // track the open transfer
   always_ff @(posedge pclk or negedge apb_rst_n) begin
@@ -167,12 +175,13 @@ module aqm_apb (
   end
 
   // hold the response for the master
-  // The link reset clears these at once, so that rst_n turns a response
-  // already shown but not yet taken into an error with read data 0. The
+  // The link reset clears these, so that the core reset turns a response
+  // shown from the edge at which it reaches the APB half into an error with
+  // read data 0. The
   // response data is stable in the core register once the acknowledge
   // toggle has passed the synchronizer.
-  always_ff @(posedge pclk or negedge apb_link_rst_n) begin
-    if (!apb_link_rst_n) begin
+  always_ff @(posedge pclk or negedge response_rst_n) begin
+    if (!response_rst_n) begin
       response_ok <= 1'b0;
       prdata      <= '0;
     end else begin
@@ -196,8 +205,7 @@ module aqm_apb (
     .q    (req_sync)
   );
 
-  // A request waits while the register block finishes an access that was
-  // started before an APB reset, whose response is then dropped.
+  // A request waits while the register block is busy.
   assign accept = (req_sync != req_seen) & ~issued & ~core_busy;
 
   always_ff @(posedge clk or negedge core_link_rst_n) begin

@@ -25,7 +25,6 @@ module aqm_regs
   output logic                       upd_en,
   output logic [15:0]                upd_period,
   output logic [15:0]                tick_div,
-  output logic                       time_write,
   input  logic [TIME_W-1:0]          time_now,
   output logic [3:0]                 cnt_clear,
   input  logic [3:0][4:0][31:0]      counts,
@@ -122,7 +121,6 @@ module aqm_regs
 
   assign local_write = req_valid & req_write;
   assign file_write  = local_write & (hit_control | hit_period | hit_divider | hit_broadcast);
-  assign time_write  = local_write & hit_time;
 
   always_comb begin
     broadcast_write = '0;

@@ -98,4 +98,10 @@ module aqm_sram_2p_ctrl #(
     end
   end
 
+  // users leave the write port free in the cycle of a held write, which
+  // port B takes (Gyumri-AQM specification, "Memories")
+  // Written without disable iff and implication, which read_slang rejects;
+  // the reset term keeps it quiet from a random start before reset acts.
+  assert property (@(posedge clk) !(rst_n && held_valid && wr_en));
+
 endmodule

@@ -6,8 +6,6 @@ module aqm_timebase
   input  logic              clk,
   input  logic              rst_n,
   input  logic [15:0]       tick_div,
-  input  logic              load,
-  input  logic [TIME_W-1:0] load_value,
   output logic [TIME_W-1:0] time_now
 );
 
@@ -19,14 +17,12 @@ module aqm_timebase
   assign last_count = (tick_div == 16'd0) ? 16'd0 : tick_div - 16'd1;
   assign tick       = prescale >= last_count;
 
-  // A load restarts the prescaler, so the loaded value lasts a full tick.
+  // The count only moves forward: the bucket expiry test of queue protection
+  // relies on that, so no write can load it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
       time_now <= '0;
-    end else if (load) begin
-      prescale <= '0;
-      time_now <= load_value;
     end else if (tick) begin
       prescale <= '0;
       time_now <= time_now + TIME_W'(1);

@@ -53,9 +53,13 @@ module aqm_top
 );
 
   // core reset
+  // It asserts and releases on clk edges, so that every core register and
+  // every slice enters reset just after an edge: the pins of the memories,
+  // which no reset clears, then change only in timed paths, and a flow-table
+  // write in flight is performed whole or not at all.
   logic core_rst_n;
 
-  aqm_reset_sync u_core_reset (
+  aqm_reset_edge_sync u_core_reset (
     .clk      (clk),
     .rst_in_n (rst_n),
     .scan_mode(scan_mode),
@@ -76,7 +80,7 @@ module aqm_top
     .pclk           (pclk),
     .presetn        (presetn),
     .clk            (clk),
-    .rst_n          (rst_n),
+    .core_rst_n     (core_rst_n),
     .scan_mode      (scan_mode),
     .psel           (psel),
     .penable        (penable),
@@ -104,7 +108,6 @@ module aqm_top
   logic                       upd_en;
   logic [15:0]                upd_period;
   logic [15:0]                tick_div;
-  logic                       time_write;
   logic [TIME_W-1:0]          time_now;
   logic [3:0]                 cnt_clear;
   logic [3:0][4:0][31:0]      counts;
@@ -135,7 +138,6 @@ module aqm_top
     .upd_en     (upd_en),
     .upd_period (upd_period),
     .tick_div   (tick_div),
-    .time_write (time_write),
     .time_now   (time_now),
     .cnt_clear  (cnt_clear),
     .counts     (counts),
@@ -152,8 +154,6 @@ module aqm_top
     .clk       (clk),
     .rst_n     (core_rst_n),
     .tick_div  (tick_div),
-    .load      (time_write),
-    .load_value(req_wdata[TIME_W-1:0]),
     .time_now  (time_now)
   );
 

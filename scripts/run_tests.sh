@@ -61,10 +61,6 @@ floorplan_check() {
 
 step slice-function signoff run signoff/aqm_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_slice
 step top-function signoff run signoff/aqm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top
-step eco-patched-copy make --no-print-directory eco-src
-step slice-eco-function signoff run signoff/aqm_slice_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_slice_eco
-step top-eco-function signoff run signoff/aqm_top_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_top_eco
-step eco-tests-fail-on-1.1 make --no-print-directory eco-tests-on-1.1
 step slice-global-placement make --no-print-directory slice-gpl-db
 floorplan_check aqm_slice global build/aqm_slice/results/ihp-sg13g2/aqm_slice/base/3_3_place_gp.odb
 step floorplan-check-rejects-bad-input make --no-print-directory slice-check-bad-gpl

@@ -50,23 +50,8 @@ for target in slice-check slice-check-bad top-check \
   step "$target" make --no-print-directory "$target"
 done
 
-# Release 1.2: the tests of the faults on the 1.1 RTL, then the metal-only ECO on both signed-off databases
-step eco-tests-on-1.1 make --no-print-directory eco-tests-on-1.1 eco-tests-on-1.1-bad
+# Formal proofs of the broadcast delivery, each with its bad input
 step formal-delivery make --no-print-directory formal-delivery formal-delivery-bad
-step eco-changed make --no-print-directory eco-changed eco-changed-bad
-step eco-slice make --no-print-directory eco-slice eco-slice-views
-mkdir -p build/signoff
-signoff run signoff/aqm_slice_eco.toml -j "${SLICE_SIGNOFF_JOBS:-6}" --out build/signoff/aqm_slice_eco > build/signoff/aqm_slice_eco.log 2>&1 &
-slice_eco_signoff=$!
-step eco-top make --no-print-directory eco-top eco-images
-echo "=== signoff: waiting for the slice ECO sign-off"
-if wait "$slice_eco_signoff"; then slice_eco_status=0; else slice_eco_status=1; fi
-tail -n 3 build/signoff/aqm_slice_eco.log
-step slice-eco-signoff test "$slice_eco_status" -eq 0
-step top-eco-signoff signoff run signoff/aqm_top_eco.toml -j "$jobs" --out build/signoff/aqm_top_eco
-
-# Own checks of both ECO levels
-step eco-checks make --no-print-directory eco-checks
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

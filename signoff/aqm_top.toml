@@ -55,13 +55,13 @@ reason = "every register is a 32-bit word, so address bits 1:0 are ignored (Gyum
 # clock-domain crossings between pclk and clk, all inside the APB slave (specification, Clocking and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req_toggle", "u_apb.ack_toggle", "u_apb.core_up"]
-reason = "the request and acknowledge toggles of the APB handshake and the core half's link-up level, each into a two-flop synchronizer of the other domain"
+from = ["u_apb.req_toggle", "u_apb.ack_toggle", "u_apb.core_up", "u_core_reset.stage2"]
+reason = "the request and acknowledge toggles of the APB handshake, the core half's link-up level and the core reset, each into a two-flop synchronizer of the other domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "both resets are asserted at any time and released through a reset synchronizer in each domain that they reach; the handshake's link reset is their AND"
+reason = "both resets are asserted and released at any time; each enters one two-flop synchronizer on its own domain's clock (rst_n on clk, presetn on pclk), which asserts and releases that domain's reset on its clock edges, so that no register sees another reset domain change its inputs between edges; the core reset reaches the APB half's handshake registers through a further synchronizer on pclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -32,6 +32,7 @@ export VERILOG_FILES ?= \
 	rtl/aqm_pkg.sv \
 	rtl/aqm_sync.sv \
 	rtl/aqm_reset_sync.sv \
+	rtl/aqm_reset_edge_sync.sv \
 	rtl/aqm_clock_gate.sv \
 	rtl/aqm_apb.sv \
 	rtl/aqm_regs.sv \

@@ -8,8 +8,9 @@
 # extraction of the database that it changes.
 # The margin of 0.1 ns covers what the block's own timing does not see: flat timing counts
 # the port budgets from the mean arrival over every register, the slices' included, which
-# came 35 ps earlier at the fast corner, and it reads the kit's cell Liberty as this round does,
-# where sign-off reads the platform's copy, which clocked the same register 22 ps earlier.
+# came 35 ps earlier at the fast corner, and it reads the kit's cell Liberty, where this round,
+# like sign-off, reads the platform's copy (revision 0.1.3), which clocked the same register
+# 22 ps earlier.
 TOP_ECO3 := $(TOP_WORK)/results/ihp-sg13g2/aqm_top/eco3
 TOP_ECO3_SIGNOFF := build/signoff/aqm_top_eco_eco2
 TOP_ECO3_INPUTS := flow/common/eco_timing.tcl flow/common/antenna_gates.tcl flow/aqm_top/eco3.mk flow/aqm_top/aqm_top_flow.sdc constraints/aqm_top_core.sdc

@@ -35,7 +35,7 @@ ack_limit=${FORMAL_ACK_LIMIT:-2}
 case $check in
   delivery)
     top=delivery_harness
-    rtl_files=(aqm_pkg aqm_apb aqm_regs aqm_timebase aqm_update_seq aqm_reset_sync aqm_sync aqm_stream_pipe
+    rtl_files=(aqm_pkg aqm_apb aqm_regs aqm_timebase aqm_update_seq aqm_reset_sync aqm_reset_edge_sync aqm_sync aqm_stream_pipe
                aqm_counters aqm_iso_clamp aqm_clock_gate aqm_top)
     own_files=(cell_models aqm_slice_stub delivery_helpers handshake_helpers delivery_harness)
     defines="-DFORMAL -DSTUB_ACK_LIMIT=$ack_limit -DSTUB_SWEEP_CYCLES=$stub_sweep"
