@@ -873,20 +873,24 @@ Resets
      - the core domain (stream pipelines, counters, time count, update
        sequencer, registers, all four slices and the core half of the APB
        handshake)
-     - 60 ns (3 ``pclk`` or 8 ``clk`` periods)
+     - 3 periods of the slower of ``clk`` and ``pclk`` (60 ns at the rated
+       clocks)
    * - ``presetn``, active low
      - the APB slave, and leaves traffic, registers and counters untouched
-     - 60 ns (3 ``pclk`` or 8 ``clk`` periods)
+     - 3 periods of the slower of ``clk`` and ``pclk`` (60 ns at the rated
+       clocks)
 
 Both resets are asserted asynchronously and released through a synchronizer
 in their own clock inside the block, so the chip may release them at any
 time. The minimum length holds for each reset alone and for both together,
-and it lets both flops of every ``pclk`` synchronizer sample the asserted
-reset. While ``rst_n`` is asserted, descriptors and reports are ignored and
-APB accesses end with ``pslverr``. After the later of the two resets ends,
-accesses end with ``pslverr`` for at most 4 ``pclk`` cycles. After ``rst_n``
-every slice sweeps its memories for 512 cycles and is ready when its bit in
-``STATUS`` is 1. The outcome of a reset during a transfer is given in
+and it lets both flops of every synchronizer in the slower clock sample the
+asserted reset. While ``rst_n`` is asserted, descriptors and reports are
+ignored and APB accesses end with ``pslverr``. An access that starts at least
+4 ``clk`` cycles plus 2 ``pclk`` cycles after the later of the two resets
+ends completes normally (4 ``pclk`` cycles at the rated clocks), and an
+earlier one can end with ``pslverr``. After ``rst_n`` every slice sweeps its
+memories for 512 cycles and is ready when its bit in ``STATUS`` is 1. The
+outcome of a reset during a transfer is given in
 *Gyumri-AQM interface*, section "Ordering and shared resources".
 
 Note that ``ISO_EN`` is 1 after every core reset, so slices 2 and 3 stay
@@ -964,7 +968,8 @@ What software must do after slices 2 and 3 return:
   reset, and its contents were lost with VDD_SW. It can be written as soon
   as ``ISO_EN`` is 0, also during the sweep.
 * Send traffic only once both ready bits are 1. Until then descriptors get a
-  plain verdict.
+  plain verdict, except near the end of the sweep, as *Gyumri-AQM
+  interface*, "Slice reset and sweep", gives.
 * Clear the counters of groups 2 and 3 through ``CNT_CLEAR`` if they should
   count from the return. They are in the top and keep their values while the
   slices are off.

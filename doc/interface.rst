@@ -165,7 +165,8 @@ bits   width  field
 6      1      drop
 5      1      mark CE
 4      1      redirected to the classic queue by queue protection
-3      1      plain: the slice was not ready, no AQM was applied
+3      1      plain: the slice was not ready (its sweep was running),
+              so no AQM was applied
 2:0    3      reserved, 0
 =====  =====  ====================================================
 
@@ -218,7 +219,8 @@ Random number
   value of ``SEED``.
 
 Outcome
-  With ``AQM_EN`` at 0, drop and mark are 0. Otherwise:
+  Queue protection, the plain bit and the generator step do not depend on
+  ``AQM_EN``. With ``AQM_EN`` at 0, drop and mark are 0. Otherwise:
 
   * classic, not-ECT: drop when ``r < pc``;
   * classic, ECT(0): mark when ``r < pc`` if ``CLASSIC_ECN`` is 1, else drop;
@@ -263,13 +265,16 @@ Scrubber
 
 PI update
   The top sends ``upd_valid`` with a flow index every ``UPD_PERIOD`` cycles
-  and walks the 256 flows in order. Setting ``UPD_EN`` starts the walk at
-  flow 0, and the first update follows ``UPD_PERIOD`` cycles later. A slice
-  that is not ready, isolated or held in reset misses the updates of that
-  time, and its flows are updated again on the next walk. Every other slice
-  gets every update, whatever the configuration traffic. For the update of flow f the slice reads
-  the flow's target ``T``, its PI state (p, ``age_c``, ``age_l``, ``prev``)
-  and its classic delay ``dc``, then writes:
+  and walks the 256 flows in order. Only a change of ``UPD_EN`` from 0 to 1
+  starts the walk at flow 0, and the first update follows ``UPD_PERIOD``
+  cycles later. Writing 1 while it is 1 leaves the walk running. A new
+  ``UPD_PERIOD`` applies to the interval in progress. The next update follows
+  once that interval has lasted the new period, or at once if it already has.
+  A slice that is not ready, isolated or held in reset misses the updates of
+  that time, and its flows are updated again on the next walk. Every other
+  slice gets every update, whatever the configuration traffic. For the update
+  of flow f the slice reads the flow's target ``T``, its PI state (p,
+  ``age_c``, ``age_l``, ``prev``) and its classic delay ``dc``, then writes:
 
   * ``age_c' = 0`` if a classic report of f arrived since the last update of
     f, else ``min(age_c + 1, 3)``; ``age_l'`` likewise for low-latency
@@ -301,16 +306,16 @@ Idle queues
 Memory words
 ------------
 
-=================  ======  =====================================================
-memory             words   word
-=================  ======  =====================================================
-flow configuration 256     63:48 ``RAMP_SCALE``, 47:32 ``RAMP_MIN``,
-                           31:16 ``QPROT_THRESHOLD``, 15:0 ``TARGET``
-PI state           256     p', ``age_c`` (2), ``age_l`` (2), ``prev``
-                           (``PREV_W`` = 28 - ``PROB_W``), from bit 31 down
-sojourn            256     31:16 classic delay, 15:0 low-latency delay
-bucket             512     31:24 tag, 23:0 expiry
-=================  ======  =====================================================
+==================  ======  =====================================================
+memory              words   word
+==================  ======  =====================================================
+flow configuration  256     63:48 ``RAMP_SCALE``, 47:32 ``RAMP_MIN``,
+                            31:16 ``QPROT_THRESHOLD``, 15:0 ``TARGET``
+PI state            256     p', ``age_c`` (2), ``age_l`` (2), ``prev``
+                            (``PREV_W`` = 28 - ``PROB_W``), from bit 31 down
+sojourn             256     31:16 classic delay, 15:0 low-latency delay
+bucket              512     31:24 tag, 23:0 expiry
+==================  ======  =====================================================
 
 Software writes and reads the flow configuration through the flow-table
 window, and can read the PI state of every flow, which shows p' and the
@@ -448,7 +453,8 @@ STATUS      1       0           descriptor overrun, write 1 to clear
 STATUS      2       0           report overrun, write 1 to clear
 ==========  ======  ==========  ==============================================
 
-Unlisted bits read 0. The gain reset values give alpha = 0.16 Hz and
+Unlisted bits read 0. A new overrun in the cycle of a clear sets the
+overrun flag. The gain reset values give alpha = 0.16 Hz and
 beta = 3.2 Hz at a 16 ms interval and 1 us ticks, whatever ``PROB_W``, since the reset value of ``GAIN_SHIFT`` follows it.
 
 Register map
@@ -520,7 +526,9 @@ delivers marked registers before any other access. Whenever a slice's reset
 ends (a core reset, or ``ISO_EN`` cleared for slices 2 and 3), all four
 registers are marked for that slice again, so every slice runs with the
 values that software last wrote, including a slice that was off or held
-during the write. A slice reports ready only after delivery.
+during the write. A slice reports ready only after delivery. A slice has
+all four registers before its sweep ends, so its first full decision and its
+first PI update use the values last written.
 
 Ordering and shared resources
 -----------------------------
@@ -547,7 +555,8 @@ follows.
      - The read sees the report's half-word merged with the stored other
        half, whenever the write is sampled at or before the read. A report
        sampled at edge r writes at edge r + 1. The same rule holds for the
-       read of the PI controller.
+       read of the PI controller. A descriptor reads its flow's low-latency
+       report flag with its sojourn word at edge 1, under the same rule.
    * - Two descriptors to one bucket two cycles apart
      - The second sees the bucket as the first wrote it; the bucket update
        takes one cycle, and the write-back and the next read meet at the
@@ -584,9 +593,11 @@ follows.
        one descriptor old and new fields together.
    * - Access to an isolated or held slice
      - A flow-table or slice-register access to a slice that is isolated or
-       held in reset ends at once with ``pslverr`` and read data 0, and
-       raises no ``cfg_req``. The update sequencer and the broadcast skip the
-       slice; its broadcast registers are delivered when it leaves reset.
+       held in reset ends at once with ``pslverr`` and read data 0, and raises
+       no ``cfg_req``. A read of its PI-state window ends the same way, and a
+       write there ends normally and is ignored. The update sequencer and the
+       broadcast skip the slice; its broadcast registers are delivered when it
+       leaves reset.
    * - Access while ``rst_n`` is asserted
      - Ends with ``pslverr`` and read data 0.
    * - ``rst_n`` alone during an APB transfer
@@ -599,10 +610,10 @@ follows.
        access is performed twice. Core registers, counters and traffic are
        unaffected.
    * - First access after a reset
-     - Accesses end with ``pslverr`` until both halves of the APB handshake
-       are out of reset, which takes at most 4 ``pclk`` cycles after the
-       later of the two resets ends. The access after that completes
-       normally.
+     - An access that starts at least 4 ``clk`` cycles plus 2 ``pclk``
+       cycles after the later of the two resets ends completes normally
+       (4 ``pclk`` cycles at the rated clocks). An earlier one can end with
+       ``pslverr``.
 
 Resets
 ------
@@ -618,15 +629,16 @@ reset     effect
 rst_n     Clears the stream pipelines, counters, time count, update
           sequencer, registers and the core half of the APB handshake.
           Descriptors and reports are ignored while it is asserted, and the
-          slices sweep their memories after it ends. Verdicts resume at the
-          fixed latency for descriptors sampled after the release.
+          slices sweep their memories after it ends. Descriptors sampled
+          at the first three ``clk`` edges after ``rst_n`` rises can be
+          ignored. Every later one gets a verdict at the fixed latency.
 presetn   Clears the APB half of the handshake. Traffic, registers and
           counters are untouched.
 ========  ===================================================================
 
-Each reset must stay asserted for at least 3 ``pclk`` periods (60 ns, which
-is 8 ``clk`` periods). That covers the two-flop synchronizer of the other
-domain in the slower clock with a cycle of margin.
+Each reset must stay asserted for at least 3 periods of the slower of the
+two clocks (60 ns at the rated clocks). That covers the two-flop synchronizer
+of the other domain in the slower clock with a cycle of margin.
 
 Scan and isolation
 ------------------
@@ -639,4 +651,5 @@ in reset, so every chain can be shifted. Shift needs VDD_SW on. In operation
 While ``ISO_EN`` is 1, every output of slices 2 and 3 is clamped to 0 in the
 top and the slices are held in reset. Set ``ISO_EN`` before the board drops
 VDD_SW and clear it after VDD_SW is back. Groups 2 and 3 give no verdicts
-while their slices are held.
+while their slices are held. Every descriptor of group 2 or 3 sampled after
+the transfer that clears ``ISO_EN`` has ended gets a verdict.

@@ -869,11 +869,11 @@ edge.
 Every flop behind a reset is cleared asynchronously as soon as the reset is
 asserted, so the logic itself needs only a clean pulse. The minimum length is
 set by the synchronizers that the reset passes in the slower clock, so that
-both flops of each synchronizer in ``pclk`` also sample the asserted reset.
-Two ``pclk`` periods and one period of margin give the minimum. Each reset
-must stay asserted for at least 3 ``pclk`` periods, which is 60 ns or
-8 ``clk`` periods. The same length holds when both resets are asserted
-together.
+both flops of each synchronizer in that clock also sample the asserted reset.
+Two periods of that clock and one period of margin give the minimum. Each
+reset must stay asserted for at least 3 periods of the slower of the two
+clocks (60 ns at the rated clocks). The same length holds when both resets
+are asserted together.
 
 Power intent
 ------------
