@@ -84,17 +84,22 @@ module aqm_apb (
   end
 
   // link state seen from pclk
+  // The link-up synchronizer runs while the handshake registers are held,
+  // so that the APB half is ready as soon as both are out of reset.
   logic core_up;
+  logic link_up;
   logic link_ready;
   logic ack_toggle;
   logic ack_sync;
 
   aqm_sync u_link_sync (
     .clk  (pclk),
-    .rst_n(apb_link_rst_n),
+    .rst_n(apb_rst_n),
     .d    (core_up),
-    .q    (link_ready)
+    .q    (link_up)
   );
+
+  assign link_ready = link_up & apb_link_rst_n;
 
   aqm_sync u_ack_sync (
     .clk  (pclk),

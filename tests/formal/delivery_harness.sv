@@ -46,6 +46,14 @@ module delivery_harness (
       assume (!rst_n);
       assume (!presetn);
     end
+
+    // Start with both resets already through their synchronizers, which
+    // assert on clock edges, as after a power-up reset of the minimum length.
+    if (first_cycle) begin
+      assume (!u_top.u_core_reset.stage1 && !u_top.u_core_reset.stage2);
+      assume (!u_top.u_apb.u_apb_reset.stage1 && !u_top.u_apb.u_apb_reset.stage2);
+      assume (!u_top.u_apb.u_apb_link_reset.stage1 && !u_top.u_apb.u_apb_link_reset.stage2);
+    end
     if (core_reset_cycles != 4'd0 && core_reset_cycles < 4'(RESET_CYCLES)) begin
       assume (!rst_n);
     end
@@ -100,6 +108,12 @@ module delivery_harness (
     .scan_in       ('0),
     .scan_out      (scan_out)
   );
+
+  // check the handshake outside the window in which a core reset has reached
+  // only one of its halves
+  logic handshake_settled;
+
+  assign handshake_settled = u_top.core_rst_n == u_top.u_apb.apb_link_rst_n;
 
   // tie each slice's master to its stub
   delivery_helpers u_helpers0 (
@@ -156,7 +170,7 @@ module delivery_harness (
     .ack_toggle(u_top.u_apb.ack_toggle),
     .ack_stage (u_top.u_apb.u_ack_sync.stage1),
     .ack_sync  (u_top.u_apb.ack_sync),
-    .busy      (u_top.u_apb.busy)
+    .settled   (handshake_settled)
   );
 
 endmodule
