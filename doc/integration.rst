@@ -880,12 +880,14 @@ Resets
      - 3 periods of the slower of ``clk`` and ``pclk`` (60 ns at the rated
        clocks)
 
-Both resets are asserted asynchronously and released through a synchronizer
-in their own clock inside the block, so the chip may release them at any
-time. The minimum length holds for each reset alone and for both together,
-and it lets both flops of every synchronizer in the slower clock sample the
-asserted reset. While ``rst_n`` is asserted, descriptors and reports are
-ignored and APB accesses end with ``pslverr``. An access that starts at least
+The chip may assert and release both resets at any time. Inside the block
+each passes a two-flop synchronizer in its own clock, which asserts and
+releases that domain's reset on clock edges, so a reset takes effect two or
+three clock edges after the pin changes. The minimum length holds for each
+reset alone and for both together, and it lets both flops of every
+synchronizer in the slower clock sample the asserted reset. While ``rst_n``
+is asserted, descriptors and reports are ignored and APB accesses end with
+``pslverr``, from 3 ``clk`` cycles plus 3 ``pclk`` cycles after it falls. An access that starts at least
 4 ``clk`` cycles plus 2 ``pclk`` cycles after the later of the two resets
 ends completes normally (4 ``pclk`` cycles at the rated clocks), and an
 earlier one can end with ``pslverr``. After ``rst_n`` every slice sweeps its

@@ -23,7 +23,8 @@ unless the text says otherwise, and ``sat(x, w)`` limits x to the range 0 to
 A probability p of ``PROB_W`` bits stands for p / 2^PROB_W.
 
 Time is counted in ticks of ``time_now``, a 24-bit count that the top
-advances every ``TICK_DIV`` cycles of ``clk`` (1 us at the reset value).
+advances every ``TICK_DIV`` cycles of ``clk`` (1 us at the reset value). It
+starts from 0 at a core reset and only counts forward.
 Delays, targets, thresholds and ramp limits all use this unit.
 
 Block ports
@@ -252,7 +253,8 @@ Queue protection
   A redirected packet is still charged. The limit of 2^18 ticks keeps every
   expiry well inside half the wrap period of ``time_now`` (2^23 ticks), and
   it exceeds the largest threshold plus the largest charge, so the limit
-  never hides a redirect.
+  never hides a redirect. The test relies on ``time_now`` moving only
+  forward, which is why ``TIME`` is read only: a write to it is ignored.
 
 Scrubber
   The slice reads one bucket every 64 cycles in a free cycle, in index
@@ -344,7 +346,10 @@ or a full verdict; every later one gets a full verdict.
 
 While ``rst_n`` is asserted, ``verdict_valid``, ``cfg_ack`` and ``slice_ready``
 are 0, from the assertion on. A configuration access that is open when
-``rst_n`` is asserted is abandoned and never acknowledged.
+``rst_n`` is asserted is abandoned and never acknowledged. The top asserts
+``rst_n`` just after a ``clk`` edge, so a flow-table write that the memory
+took at that edge is complete, one that it had not taken is dropped, and no
+other entry changes.
 
 Slice ports
 -----------
@@ -475,8 +480,7 @@ address                         access   register
                                          values below 64 act as 64
 0x0010                          RW       ``TICK_DIV``, bits 15:0, reset 120;
                                          0 acts as 1
-0x0014                          RW       ``TIME``, bits 23:0: reads
-                                         ``time_now``, a write loads it
+0x0014                          RO       ``TIME``, bits 23:0: ``time_now``
 0x0018                          WO       ``CNT_CLEAR``: bit g clears group g's
                                          counters; reads 0
 0x0020                          RW       ``GAINS``, broadcast
@@ -599,16 +603,22 @@ follows.
        broadcast skip the slice; its broadcast registers are delivered when it
        leaves reset.
    * - Access while ``rst_n`` is asserted
-     - Ends with ``pslverr`` and read data 0.
+     - Ends with ``pslverr`` and read data 0 once the core reset has reached
+       the APB half, at most 3 ``clk`` cycles plus 3 ``pclk`` cycles after
+       ``rst_n`` falls.
    * - ``rst_n`` alone during an APB transfer
-     - The transfer ends with ``pslverr`` and read data 0. A write that the
-       core had performed before the reset is lost with the reset, like
-       every register. The access is never repeated after the reset.
+     - A transfer that is still open 3 ``clk`` cycles plus 3 ``pclk``
+       cycles after ``rst_n`` falls ends with ``pslverr`` and read data 0.
+       One that ends earlier can complete normally. A write that the core
+       had performed before the reset is lost with the reset, like every
+       register. The access is never repeated after the reset.
    * - ``presetn`` alone during an APB transfer
-     - The transfer is abandoned. A write that had already reached the core
-       domain completes there, one that had not is never performed, and no
-       access is performed twice. Core registers, counters and traffic are
-       unaffected.
+     - The transfer is abandoned. A write that the APB half had passed to
+       the core domain before its reset took effect completes there, one
+       that it had not is never performed, and no access is performed
+       twice. Core registers, counters and traffic are unaffected. A
+       transfer after the reset waits, with ``pready`` low, until an access
+       passed before the reset has completed.
    * - First access after a reset
      - An access that starts at least 4 ``clk`` cycles plus 2 ``pclk``
        cycles after the later of the two resets ends completes normally
@@ -618,22 +628,27 @@ follows.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer
-in each clock domain. Each reset is also synchronized into the other domain,
-and both halves of the APB handshake are held in reset while either reset is
-asserted.
+Both resets can be asserted and released at any time. Each passes a
+two-flop synchronizer in its own clock, which asserts and releases that
+domain's reset on clock edges, so a reset takes effect just after the second
+or third edge of its clock after the port changes. The core reset also
+reaches the APB half's handshake registers through a synchronizer in
+``pclk``.
 
 ========  ===================================================================
 reset     effect
 ========  ===================================================================
 rst_n     Clears the stream pipelines, counters, time count, update
-          sequencer, registers and the core half of the APB handshake.
-          Descriptors and reports are ignored while it is asserted, and the
+          sequencer, registers, every slice and the core half of the APB
+          handshake. Until it takes effect the block runs on, so verdicts
+          can appear for 3 ``clk`` cycles after ``rst_n`` falls. Then
+          descriptors and reports are ignored while it is asserted, and the
           slices sweep their memories after it ends. Descriptors sampled
           at the first three ``clk`` edges after ``rst_n`` rises can be
           ignored. Every later one gets a verdict at the fixed latency.
-presetn   Clears the APB half of the handshake. Traffic, registers and
-          counters are untouched.
+presetn   Clears the transfer state of the APB half. The handshake's
+          request and acknowledge, traffic, registers and counters are
+          untouched.
 ========  ===================================================================
 
 Each reset must stay asserted for at least 3 periods of the slower of the

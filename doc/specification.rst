@@ -270,9 +270,10 @@ Top
      - two descriptor stages, one verdict stage and two report stages for
        each group
    * - reset synchronizers
-     - ``aqm_reset_sync``
-     - asynchronous assertion and synchronized release of each reset in each
-       domain
+     - ``aqm_reset_edge_sync``, ``aqm_reset_sync``
+     - assertion and release of ``rst_n`` and ``presetn`` on the clock edges
+       of their own domains, and of the core reset into ``pclk``; release
+       of each slice's reset from the core reset
 
 Configuration rules
 -------------------
@@ -316,7 +317,12 @@ Bucket expiry
 
 The 24-bit ``time_now`` wraps after 2^24 ticks, and an expiry is compared
 with it as a signed difference, which is valid within half the wrap (2^23
-ticks). Two rules keep every stored expiry inside that range.
+ticks). Three rules keep every stored expiry inside that range.
+
+``time_now`` only counts forward from 0 after a core reset. ``TIME`` is read
+only, because a write that moved the count back or far forward would leave
+every stored expiry up to 2^23 ticks ahead of it, and queue protection would
+redirect idle microflows until the count caught up.
 
 A bucket's expiry is never set more than 2^18 ticks ahead of ``time_now``.
 The largest threshold (65,535) plus the largest charge (65,535) is 131,070,
@@ -658,10 +664,9 @@ destination clock after it was launched.
    * - core half out of reset
      - ``clk`` to ``pclk``
      - ``aqm_sync``
-   * - handshake reset
-     - both
-     - asynchronous assertion, release through ``aqm_reset_sync`` in each
-       clock
+   * - core reset into the handshake's APB half
+     - ``clk`` to ``pclk``
+     - assertion and release through ``aqm_reset_edge_sync``
 
 The constraints bound the path delay of every held value to one period of
 the destination clock (8.333 ns into ``clk`` and 20 ns into ``pclk``), without
@@ -846,12 +851,24 @@ builder's tree instead, for comparison only.
 Resets
 ------
 
-``rst_n`` resets the core domain and ``presetn`` the APB slave. Both are
-asserted asynchronously and released through ``aqm_reset_sync`` in their own
-clock. The two halves of the APB handshake have a reset of their own, which
-is asserted while either reset is asserted and released through a
-synchronizer in each clock. A reset of one side can therefore never leave a
-request or acknowledge toggle out of step.
+``rst_n`` resets the core domain and ``presetn`` the APB slave. Each passes
+``aqm_reset_edge_sync`` in its own clock, a two-flop synchronizer that asserts
+as well as releases on clock edges. Every register therefore enters and
+leaves reset just after an edge of its own clock, and logic of another reset
+domain that reads it sees only timed changes. This matters for the memories,
+which no reset clears: their pins change only in timed paths, so a
+flow-table write in flight when a core reset takes effect is performed whole
+or not at all.
+
+``presetn`` clears only the transfer state of the APB half. The request and
+acknowledge toggles of the handshake stay in step across it, so an access
+that the APB half has passed to the core domain completes there and its
+response is dropped, and the APB half waits for its acknowledge before it
+issues the next request. The core reset clears the core half of the
+handshake, and a second ``aqm_reset_edge_sync`` in ``pclk`` carries it to
+the APB half's toggle, acknowledge and response registers. The request
+address, data and write bit have no reset, because a reset of the APB half
+would change them while the core half may be loading them.
 
 A core reset alone clears the stream pipelines, counters, time count, update
 sequencer and registers, and every slice then sweeps its memories. While it
@@ -866,8 +883,9 @@ core reset. For slices 2 and 3 it is also held while ``ISO_EN`` is 1, except
 in ``scan_mode``. All four slices therefore leave a core reset at the same
 edge.
 
-Every flop behind a reset is cleared asynchronously as soon as the reset is
-asserted, so the logic itself needs only a clean pulse. The minimum length is
+Every flop behind a reset is cleared through its asynchronous pin, in a path
+timed from the synchronizer's clock edge, so the logic itself needs only a
+clean pulse. The minimum length is
 set by the synchronizers that the reset passes in the slower clock, so that
 both flops of each synchronizer in that clock also sample the asserted reset.
 Two periods of that clock and one period of margin give the minimum. Each
@@ -1166,3 +1184,10 @@ placement. The scan chains are stitched before that move, so the flow then
 takes each synchronizer's pair of flops out of its chain and puts it back
 after the scan flop nearest to its new place, and removes any placement
 buffer between the pair and its reset gate.
+
+The layout of *Release run 4* carries four later changes to ``rtl/``. The
+mends of errata F1 and F2 of releases 1.0 and 1.1, which release 1.2 had
+planned as a metal-only ECO, are now in the RTL. ``TIME`` is read only
+(*Bucket expiry*), every reset asserts on the clock edges of its domain
+(*Resets*), and the two-port wrapper again asserts that its users leave the
+write port free in the cycle of a held write. The outline and the pins stand.
