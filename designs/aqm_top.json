@@ -55,8 +55,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers +seed=2",
-      "+test=reset_core +seed=3",
-      "+test=reset_apb +seed=4",
+      "+test=reset_core,reset_apb +seed=3",
       "+test=reset_both +seed=5",
       "+test=power +seed=6",
       "+test=gains +seed=7",
@@ -64,7 +63,8 @@
       "+test=reset_core +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=reset_both +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=power +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=aging +seed=12"
+      "+test=aging +seed=12",
+      "+test=time_write +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,6 +33,19 @@ flat-timing-run-bad:
 	  echo "FAIL: flat timing did not refuse $(FLAT_BAD_RUN) for the slice"; exit 1; \
 	fi
 
+# With the clear and preset arcs left off, no reset assertion path reaches a memory and the check must fail
+flat-reset-arcs-bad:
+	mkdir -p $(OWN_WORK)
+	status=0; FLAT_RESET_ARCS=off FLAT_MODES=func FLAT_CORNERS=slow FLAT_LIBS=platform \
+	  FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_WORK=$(OWN_WORK)/flat_reset_bad $(FLAT_TIMING) \
+	  > $(OWN_WORK)/flat_reset_bad.log 2>&1 || status=$$?; \
+	cat $(OWN_WORK)/flat_reset_bad.log; \
+	if [ $$status -ne 0 ] && grep -q "^flat: func slow platform: no setup path from .* to memory pins" $(OWN_WORK)/flat_reset_bad.log; then \
+	  echo "PASS: flat timing found no reset assertion path to the memories with the clear arcs off"; \
+	else \
+	  echo "FAIL: flat timing did not miss the reset assertion paths with the clear arcs off"; exit 1; \
+	fi
+
 # Databases, views and named runs of the clock checks
 CLOCK_CHECK = CLOCK_SLICE_DB=$(OWN_SLICE_FINAL).odb CLOCK_SLICE_VIEWS=$(OWN_SLICE_VIEWS) \
 	CLOCK_SLICE_RUN=$(OWN_SLICE_RUN) CLOCK_TOP_RUN=$(OWN_TOP_RUN) \
@@ -71,4 +84,4 @@ ir-sum-bad:
 ir-cases:
 	python3 tests/power/make_ir_cases.py
 
-.PHONY: flat-timing flat-timing-run-bad clock-tree clock-tree-bad ir-sum ir-sum-bad ir-cases
+.PHONY: flat-timing flat-timing-run-bad flat-reset-arcs-bad clock-tree clock-tree-bad ir-sum ir-sum-bad ir-cases

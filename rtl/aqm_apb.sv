@@ -84,8 +84,9 @@ module aqm_apb (
   end
 
   // link state seen from pclk
-  // The link-up synchronizer runs while the handshake registers are held,
-  // so that the APB half is ready as soon as both are out of reset.
+  // The link-up synchronizer has no reset of its own and follows core_up
+  // through every reset, so that the APB half is ready as soon as both
+  // halves are out of reset. The handshake reset masks it until then.
   logic core_up;
   logic link_up;
   logic link_ready;
@@ -94,7 +95,7 @@ module aqm_apb (
 
   aqm_sync u_link_sync (
     .clk  (pclk),
-    .rst_n(apb_rst_n),
+    .rst_n(1'b1),
     .d    (core_up),
     .q    (link_up)
   );
@@ -223,8 +224,6 @@ module aqm_apb (
       core_req_addr  <= '0;
       core_req_wdata <= '0;
       ack_toggle     <= 1'b0;
-      resp_error     <= 1'b0;
-      resp_rdata     <= '0;
     end else begin
       core_up        <= 1'b1;
       core_req_valid <= accept;
@@ -238,9 +237,16 @@ module aqm_apb (
       if (issued && core_resp_valid) begin
         issued     <= 1'b0;
         ack_toggle <= ~ack_toggle;
-        resp_error <= core_resp_error;
-        resp_rdata <= core_resp_rdata;
       end
+    end
+  end
+
+  // The held response has no reset, for the same reason as the request: the
+  // APB half may be loading it when a core reset takes effect.
+  always_ff @(posedge clk) begin
+    if (issued && core_resp_valid) begin
+      resp_error <= core_resp_error;
+      resp_rdata <= core_resp_rdata;
     end
   end
 

@@ -100,8 +100,19 @@ module aqm_sram_2p_ctrl #(
 
   // users leave the write port free in the cycle of a held write, which
   // port B takes (Gyumri-AQM specification, "Memories")
-  // Written without disable iff and implication, which read_slang rejects;
-  // the reset term keeps it quiet from a random start before reset acts.
-  assert property (@(posedge clk) !(rst_n && held_valid && wr_en));
+  // Written without disable iff and implication, which read_slang rejects.
+  // The rule holds once a reset has reached the wrapper: from a random start
+  // the registers hold any value until the edge-asserted reset takes effect.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) !(reset_seen && rst_n && held_valid && wr_en));
+`endif
 
 endmodule

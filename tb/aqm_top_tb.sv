@@ -21,6 +21,24 @@ module aqm_top_tb;
   localparam real PCLK_PERIOD  = 20.0;
   localparam real RESET_LENGTH = 3.0 * PCLK_PERIOD;
 
+  // Verdicts can still leave the block at the first RESET_WINDOW clk edges
+  // after rst_n falls, because the core reset acts on clk edges.
+  localparam int RESET_WINDOW = 3;
+
+  // A descriptor sampled at edge n of the block pins takes time_now at slice
+  // edge 7, which is edge n + 9 at the block, so it uses the count that edge
+  // n + 8 left.
+  localparam int NOW_EDGE = 8;
+
+  // Probes of the time_write run: low-latency packets of 1000 bytes at p' of
+  // 2047 are charged one tick under the threshold of their flows.
+  localparam int     PROBES          = 40;
+  localparam longint PROBE_CHARGE    = (longint'(1000) * 4094) >> (PROB_W - 1);
+  localparam longint PROBE_THRESHOLD = PROBE_CHARGE + 1;
+
+  // A low-latency packet of 10 bytes at full-scale pl is charged this much.
+  localparam longint LAPSE_CHARGE = (longint'(10) * PROB_MAX) >> (PROB_W - 1);
+
   // Cycles from the pclk edge of the access phase of a PI-window read to the
   // slice cycle that serves it, from the release of rst_n to the first sweep
   // cycle, and from the access phase of the write that clears ISO_EN to the
@@ -78,9 +96,12 @@ module aqm_top_tb;
     logic [127:0] data;
   } item_t;
 
+  typedef enum logic [1:0] {TIME_EXACT, TIME_OFFSET, TIME_UNKNOWN} time_e;
+
   typedef struct {
     longint      due;
     logic [15:0] data;
+    bit          optional;
   } expect_t;
 
   typedef struct {
@@ -210,7 +231,7 @@ module aqm_top_tb;
   bit     traffic_hold;
   bit     plain_window;
   longint release_edge;
-  int     special_flow [GROUPS][3];
+  int     special_flow [GROUPS][4];
   logic [63:0] random_state;
 
   // model of the block
@@ -231,8 +252,18 @@ module aqm_top_tb;
   logic [31:0] copy_seed;
   logic [31:0] top_control;
   logic [31:0] upd_period;
-  logic [23:0] now_ticks;
-  bit          time_frozen;
+
+  // time count of the block, followed edge by edge from the pins
+  logic [23:0] time_count;
+  logic [15:0] prescale_count;
+  logic [15:0] tick_divider;
+  bit          core_stage1;
+  bit          core_stage2;
+  time_e       time_state;
+  longint      time_slack;
+  logic [15:0] prescale_seen  [64];
+  bit          bucket_offset  [GROUPS][BUCKETS];
+  longint      fall_edge;
 
   // results
   longint unsigned pin_count [GROUPS][5];
@@ -269,6 +300,16 @@ module aqm_top_tb;
   // PI watch state
   watch_t   watch [$];
   setting_t setting [GROUPS][$];
+
+  // time_write run
+  logic [127:0] probe_desc [PROBES];
+  bit           count_redirects;
+  int           redirect_seen;
+  int           redirect_checked;
+
+  // watchdog and APB reset monitor
+  realtime      watchdog_at;
+  int           apb_reset_edges;
 
   // broadcast writes during PI walks
   logic [31:0] walk_gains    [2][FLOWS];
@@ -314,6 +355,39 @@ module aqm_top_tb;
         $display("BENCH PASS");
       end
       $finish;
+    endfunction
+
+    // state that every test of a run starts from; the flow tables keep their
+    // entries, as they do through a reset
+    function automatic void start_test();
+      traffic_hold    = 0;
+      plain_window    = 0;
+      desc_gap        = 2;
+      desc_percent    = 50;
+      report_percent  = 50;
+      sojourn_limit   = 3000;
+      window_start    = 0;
+      window_end      = 0;
+      count_redirects = 0;
+      watch.delete();
+      for (int g = 0; g < GROUPS; g++) begin
+        desc_valid[g]     = 1'b0;
+        desc_data[g]      = '0;
+        report_valid[g]   = 1'b0;
+        report_data[g]    = '0;
+        group_mode[g]     = MODE_OFF;
+        random_descs[g]   = 0;
+        random_reports[g] = 0;
+        last_desc[g]      = -10;
+        last_report[g]    = -10;
+        window_count[g]   = 0;
+        directed[g].delete();
+        setting[g].delete();
+        for (int f = 0; f < FLOWS; f++) begin
+          ll_report_ok[g][f]      = 0;
+          classic_report_ok[g][f] = 0;
+        end
+      end
     endfunction
 
     function automatic void fail(input string message);
@@ -434,7 +508,7 @@ module aqm_top_tb;
     endfunction
 
     // full decision for one descriptor, updating generator and bucket
-    function automatic logic [15:0] predict(int group, input logic [127:0] descriptor);
+    function automatic logic [15:0] predict(int group, input logic [127:0] descriptor, input logic [23:0] now);
       logic [7:0]  flow       = descriptor[23:16];
       logic [10:0] length     = descriptor[15:5];
       logic [1:0]  ecn        = descriptor[4:3];
@@ -473,16 +547,35 @@ module aqm_top_tb;
         logic [8:0]  index  = hash[8:0];
         logic [31:0] word   = bucket[group][index];
         longint      charge = limit((longint'(length) * pl) >> shifts[12:8], 65535);
-        longint      score  = signed24(word[23:0] - now_ticks);
-        if (!time_frozen) begin
-          $display("ERROR bench: queue protection used while time runs");
+        longint      lead   = signed24(word[23:0] - now);
+        bit          live   = word[31:24] == flow && lead > 0;
+        longint      score  = (live ? lead : 0) + charge;
+        bit          capped = score > EXPIRY_LIMIT;
+        bit          stale  = time_state == TIME_OFFSET && !bucket_offset[group][index];
+        if (time_state == TIME_UNKNOWN) begin
+          $display("ERROR bench: queue protection used while the time count is unknown");
           errors++;
         end
-        if (word[31:24] != flow || score <= 0) score = 0;
-        score = score + charge;
-        if (score > EXPIRY_LIMIT) score = EXPIRY_LIMIT;
+        if (capped) score = EXPIRY_LIMIT;
         redirect = score > threshold;
-        bucket[group][index] = {flow, 24'(longint'(now_ticks) + score)};
+
+        // An expiry written before the count became uncertain can lie up to
+        // time_slack ticks nearer in the slice's count, which must not change
+        // the outcome.
+        if (stale) begin
+          longint other_lead  = lead - time_slack;
+          bit     other_live  = word[31:24] == flow && other_lead > 0;
+          longint other_score = (other_live ? other_lead : 0) + charge;
+          bit     other_cap   = other_score > EXPIRY_LIMIT;
+          if (other_cap) other_score = EXPIRY_LIMIT;
+          if (other_live != live || other_cap != capped || (other_score > threshold) != redirect) begin
+            $display("ERROR bench: group %0d bucket %0d gives a verdict that depends on the edge of the TICK_DIV write",
+                     group, index);
+            errors++;
+          end
+        end
+        bucket[group][index]        = {flow, 24'(longint'(now) + score)};
+        bucket_offset[group][index] = time_state == TIME_OFFSET && (!stale || !live || capped);
       end
 
       // outcome
@@ -522,7 +615,8 @@ module aqm_top_tb;
         reported_l[group][f] = 0;
       end
       for (int b = 0; b < BUCKETS; b++) begin
-        bucket[group][b] = {8'd0, now_ticks};
+        bucket[group][b]        = {8'd0, time_count};
+        bucket_offset[group][b] = time_state == TIME_OFFSET;
       end
       slice_gains[group]   = copy_gains;
       slice_shifts[group]  = copy_shifts;
@@ -537,21 +631,55 @@ module aqm_top_tb;
       copy_seed    = SEED_RESET;
       top_control  = CONTROL_RESET;
       upd_period   = UPD_PERIOD_RESET;
-      now_ticks    = '0;
-      time_frozen  = 0;
       for (int g = 0; g < GROUPS; g++) begin
         model_slice_reset(g);
         for (int k = 0; k < 5; k++) pin_count[g][k] = 0;
       end
     endfunction
 
-    // expire every bucket whose expiry has passed, as the scrubber does
-    function automatic void model_scrub();
-      for (int g = 0; g < GROUPS; g++) begin
-        for (int b = 0; b < BUCKETS; b++) begin
-          if (signed24(bucket[g][b][23:0] - now_ticks) <= 0) bucket[g][b][23:0] = now_ticks;
+    // ---------------------------------------------------------------------------
+    // Time count
+    // ---------------------------------------------------------------------------
+
+    function automatic logic [15:0] last_count(input logic [15:0] divider);
+      return (divider == 16'd0) ? 16'd0 : divider - 16'd1;
+    endfunction
+
+    // One clk edge of the time count behind the two-flop core reset
+    // synchronizer. A register that the core reset clears holds its reset
+    // value at the edge where the reset ends.
+    function automatic void step_time();
+      bit held_before = !core_stage2;
+      core_stage2 = core_stage1;
+      core_stage1 = rst_n_pin;
+      prescale_seen[edge_count % 64] = prescale_count;
+      if (held_before || !core_stage2) begin
+        prescale_count = '0;
+        time_count     = '0;
+        tick_divider   = 16'(TICK_DIV_RESET);
+        time_state     = TIME_EXACT;
+        time_slack     = 0;
+      end else if (prescale_count >= last_count(tick_divider)) begin
+        prescale_count = '0;
+        time_count     = time_count + 24'd1;
+      end else begin
+        prescale_count = prescale_count + 16'd1;
+      end
+    endfunction
+
+    // the count that a later edge leaves, with the divider unchanged
+    function automatic logic [23:0] time_after(input longint target);
+      logic [15:0] prescale = prescale_count;
+      logic [23:0] count    = time_count;
+      for (longint e = edge_count + 1; e <= target; e++) begin
+        if (prescale >= last_count(tick_divider)) begin
+          prescale = '0;
+          count    = count + 24'd1;
+        end else begin
+          prescale = prescale + 16'd1;
         end
       end
+      return count;
     endfunction
 
     // ---------------------------------------------------------------------------
@@ -590,14 +718,15 @@ module aqm_top_tb;
       desc_data[group]  = data;
       if (discard) return;
       last_desc[group] = sample_edge;
-      item.due = sample_edge + LATENCY;
+      item.due      = sample_edge + LATENCY;
+      item.optional = 0;
       case (group_mode[group])
         MODE_PLAIN: begin
           item.data = plain_verdict(data);
           expected[group].push_back(item);
         end
         MODE_FULL: begin
-          item.data = predict(group, data);
+          item.data = predict(group, data, time_after(sample_edge + NOW_EDGE));
           expected[group].push_back(item);
         end
         default: ;
@@ -660,6 +789,9 @@ module aqm_top_tb;
     endfunction
 
     function automatic void check_group(int g);
+      // The power-up reset takes effect only after RESET_WINDOW edges, and
+      // until then the outputs show whatever state the block started in.
+      if (edge_count <= RESET_WINDOW) return;
       if (held[g] && (verdict_valid[g] !== 1'b0 || verdict_data[g] !== 16'h0000)) begin
         $display("ERROR at %0.3f ns: group %0d is isolated but drives verdict_valid %b data %h",
                  $realtime, g, verdict_valid[g], verdict_data[g]);
@@ -667,6 +799,10 @@ module aqm_top_tb;
       end
       if (verdict_valid[g] === 1'b1) begin
         count_verdict(g, verdict_data[g]);
+        if (count_redirects) begin
+          redirect_checked++;
+          if (verdict_data[g][4]) redirect_seen++;
+        end
         if (expected[g].size() == 0) begin
           $display("ERROR at %0.3f ns: group %0d unexpected verdict %h at edge %0d",
                    $realtime, g, verdict_data[g], edge_count);
@@ -691,9 +827,11 @@ module aqm_top_tb;
         errors++;
       end else if (expected[g].size() != 0 && expected[g][0].due <= edge_count) begin
         expect_t item = expected[g].pop_front();
-        $display("ERROR at %0.3f ns: group %0d missing verdict %h for the descriptor of edge %0d",
-                 $realtime, g, item.data, item.due - LATENCY);
-        errors++;
+        if (!item.optional) begin
+          $display("ERROR at %0.3f ns: group %0d missing verdict %h for the descriptor of edge %0d",
+                   $realtime, g, item.data, item.due - LATENCY);
+          errors++;
+        end
       end
     endfunction
 
@@ -861,25 +999,61 @@ module aqm_top_tb;
       reg_check(slice_address(group, SREG_SEED), copy_seed, $sformatf("slice %0d SEED", group));
     endtask
 
-    // Hold time_now still: wait out the tick in progress, then load TIME.
-    task automatic freeze_time(input logic [23:0] value);
-      reg_write(ADDR_TICK_DIV, 32'hFFFF);
-      wait_cycles(300);
-      set_time(value);
-    endtask
-
-    task automatic set_time(input logic [23:0] value);
-      bit resume = !traffic_hold;
+    // Write TICK_DIV and follow the change in the time count. The write
+    // takes effect at a clk edge that the bench knows only to the span of the
+    // transfer. Where that edge makes no difference the count stays exact. A
+    // change to 1 leaves the slice's count up to time_slack ticks ahead of
+    // the bench's, and any other change leaves it unknown.
+    task automatic write_tick_div(input logic [31:0] value);
+      bit          resume   = !traffic_hold;
+      logic [15:0] old_last = last_count(tick_divider);
+      logic [15:0] new_last = last_count(value[15:0]);
+      bit          same     = 1;
+      longint      first;
+      longint      last;
       drain();
-      reg_write(ADDR_TIME, {8'd0, value});
-      wait_cycles(20);
-      now_ticks   = value;
-      time_frozen = 1;
+
+      // keep the next tick of a slow divider out of the transfer
+      if (time_state == TIME_EXACT && old_last >= 16'd64) begin
+        while (int'(prescale_count) + 48 > int'(old_last)) @(negedge clk);
+      end
+      first = edge_count + 1;
+      reg_write(ADDR_TICK_DIV, value);
+      last = edge_count;
+
+      // compare the ticks of both dividers at every edge where it can land
+      if (last - first >= 64) same = 0;
+      for (longint e = first; e <= last && same; e++) begin
+        logic [15:0] prescale = prescale_seen[e % 64];
+        if ((prescale >= old_last) != (prescale >= new_last)) same = 0;
+      end
+      tick_divider = value[15:0];
+      if (!same && time_state == TIME_EXACT && new_last == 16'd0) begin
+        time_state = TIME_OFFSET;
+        time_slack = last - first + 1;
+      end else if (!same) begin
+        time_state = TIME_UNKNOWN;
+      end
       if (resume) traffic_hold = 0;
     endtask
 
-    task automatic check_time_frozen();
-      reg_check(ADDR_TIME, {8'd0, now_ticks}, "TIME while held still");
+    // A TIME write in traffic is ignored, and the verdicts go on matching.
+    task automatic write_time(input string phase);
+      logic [31:0] value = random32();
+      $display("[%0.0f ns] %s: TIME written with %h", $realtime, phase, value);
+      reg_write(ADDR_TIME, value);
+    endtask
+
+    // TIME reads the count that the bench follows, whatever was written to it.
+    task automatic check_time(input string name);
+      logic [31:0] data;
+      logic [23:0] low = time_count;
+      reg_read(ADDR_TIME, data);
+      if (time_state == TIME_UNKNOWN) begin
+        fail($sformatf("bench: %s checked while the time count is unknown", name));
+      end else if (data[31:24] != 8'd0 || data[23:0] < low || longint'(data[23:0]) > longint'(time_count) + time_slack) begin
+        fail($sformatf("%s: TIME reads %h, the count was %h to %h", name, data, low, 24'(longint'(time_count) + time_slack)));
+      end
     endtask
 
     function automatic logic [63:0] random_entry();
@@ -965,28 +1139,38 @@ module aqm_top_tb;
       end
     endtask
 
-    task automatic check_counters();
+    // An empty phase prints the counts as well.
+    task automatic check_counters(input string phase = "");
       logic [31:0] data;
-      $display("[%0.0f ns] checking counters against the verdicts at the pins", $realtime);
+      if (phase == "") $display("[%0.0f ns] checking counters against the verdicts at the pins", $realtime);
       for (int g = 0; g < GROUPS; g++) begin
         for (int k = 0; k < 5; k++) begin
           reg_read(counter_address(g, k), data);
           if (data !== 32'(pin_count[g][k])) begin
-            fail($sformatf("counter %0d of group %0d reads %0d, %0d seen at the pins", k, g, data, pin_count[g][k]));
+            fail($sformatf("%scounter %0d of group %0d reads %0d, %0d seen at the pins", phase, k, g, data, pin_count[g][k]));
           end
         end
-        $display("  group %0d: classic %0d, low latency %0d, dropped %0d, marked %0d, redirected %0d", g,
-                 pin_count[g][0], pin_count[g][1], pin_count[g][2], pin_count[g][3], pin_count[g][4]);
+        if (phase == "") begin
+          $display("  group %0d: classic %0d, low latency %0d, dropped %0d, marked %0d, redirected %0d", g,
+                   pin_count[g][0], pin_count[g][1], pin_count[g][2], pin_count[g][3], pin_count[g][4]);
+        end
       end
     endtask
 
+    // Change rst_n away from a rising edge of clk, so that the bench and the
+    // synchronizer agree on the edge that samples it.
+    task automatic set_rst_n(input bit level);
+      if ($realtime - clk_edge_time < 0.05 || clk_edge_time + clk_period_seen - $realtime < 0.05) #0.1;
+      rst_n = level;
+    endtask
+
     task automatic bring_up();
-      rst_n   = 1'b0;
+      set_rst_n(1'b0);
       presetn = 1'b0;
+      #(RESET_LENGTH + 40.0 + real'(random_range(20000)) / 1000.0);
       model_core_reset();
       for (int g = 0; g < GROUPS; g++) held[g] = g >= 2;
-      #(RESET_LENGTH + 40.0 + real'(random_range(20000)) / 1000.0);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       #(real'(random_range(30000)) / 1000.0);
       presetn = 1'b1;
       wait_pclk(5);
@@ -1064,7 +1248,6 @@ module aqm_top_tb;
       end
       sojourn_limit = 3000;
       prime_reports(4'hF);
-      freeze_time(24'h20_0000);
 
       // full rate on every group
       $display("[%0.0f ns] workload: one descriptor and one report every 2 cycles on every group", $realtime);
@@ -1078,9 +1261,10 @@ module aqm_top_tb;
       for (int i = 0; i < 6; i++) begin
         wait_cycles(traffic_cycles / 6);
         $display("[%0.0f ns] workload %0d%%, %0d verdicts checked", $realtime, (i + 1) * 100 / 6, verdicts_total);
+        if (i == 2) write_time("workload");
       end
       drain();
-      check_time_frozen();
+      check_time("TIME after the workload");
       check_counters();
       for (int g = 0; g < GROUPS; g++) begin
         reg_check(slice_address(g, SREG_STATUS), 32'h1, $sformatf("slice %0d STATUS after the workload", g));
@@ -1161,8 +1345,7 @@ module aqm_top_tb;
       reg_check(ADDR_SHIFTS, SHIFTS_RESET, "SHIFTS");
       reg_check(ADDR_SLICE_CONTROL, SLICE_CONTROL_RESET, "SLICE_CONTROL");
       reg_check(ADDR_SEED, SEED_RESET, "SEED");
-      reg_read(ADDR_TIME, data);
-      if (data > 32'(longint'($realtime / (period_ns * 120.0)) + 2)) fail($sformatf("TIME reads %0d soon after reset", data));
+      check_time("TIME after reset");
       for (int g = 0; g < GROUPS; g++) begin
         for (int k = 0; k < 5; k++) reg_check(counter_address(g, k), 32'h0, $sformatf("counter %0d of group %0d", k, g));
       end
@@ -1187,6 +1370,8 @@ module aqm_top_tb;
       reg_check(ADDR_STATUS, 32'hC3, "STATUS after a write");
       reg_write(counter_address(1, 2), 32'h1234_5678);
       reg_check(counter_address(1, 2), 32'h0, "counter after a write");
+      reg_write(ADDR_TIME, 32'hFF12_3456);
+      check_time("TIME after a write of FF123456");
 
       // writable fields
       $display("[%0.0f ns] register fields", $realtime);
@@ -1194,12 +1379,11 @@ module aqm_top_tb;
       reg_check(ADDR_UPD_PERIOD, 32'h0000_1234, "UPD_PERIOD");
       reg_write(ADDR_UPD_PERIOD, 32'h0000_EDCB);
       reg_check(ADDR_UPD_PERIOD, 32'h0000_EDCB, "UPD_PERIOD");
-      reg_write(ADDR_TICK_DIV, 32'hABCD_5678);
+      write_tick_div(32'hABCD_5678);
       reg_check(ADDR_TICK_DIV, 32'h0000_5678, "TICK_DIV");
-      reg_write(ADDR_TICK_DIV, 32'hFFFF);
-      reg_write(ADDR_TIME, 32'hFF12_3456);
-      reg_read(ADDR_TIME, data);
-      if (data !== 32'h0012_3456 && data !== 32'h0012_3457) fail($sformatf("TIME reads %h after loading 123456", data));
+      write_tick_div(32'hFFFF);
+      reg_write(ADDR_TIME, {8'hFF, time_count - 24'd1});
+      check_time("TIME after a write of the count less one");
       reg_write(ADDR_CNT_CLEAR, 32'hF);
       reg_check(ADDR_CNT_CLEAR, 32'h0, "CNT_CLEAR");
       reg_write(ADDR_CONTROL, 32'hFFFF_FFFD);
@@ -1270,11 +1454,12 @@ module aqm_top_tb;
           real low;
           real high;
           int divisor = divisors[i] == 0 ? 1 : divisors[i];
-          reg_write(ADDR_TICK_DIV, divisors[i]);
+          write_tick_div(divisors[i]);
           wait_cycles(80);
           reg_read(ADDR_TIME, first);
           first_start = apb_started;
           first_end = apb_ended;
+          reg_write(ADDR_TIME, random32());
           wait_cycles(200 + random_range(100));
           reg_read(ADDR_TIME, second);
           low  = (apb_started - first_end) / period_ns / divisor - 2.0;
@@ -1320,22 +1505,40 @@ module aqm_top_tb;
     // Resets during transfers and traffic
     // ---------------------------------------------------------------------------
 
+    // Verdicts due at the first RESET_WINDOW edges after rst_n falls may
+    // still come, and no other. ISO_EN and the model take their reset state
+    // once the window has passed.
     task automatic core_reset_asserted();
+      fall_edge = edge_count;
       for (int g = 0; g < GROUPS; g++) begin
-        expected[g].delete();
+        for (int i = expected[g].size() - 1; i >= 0; i--) begin
+          if (expected[g][i].due > fall_edge + RESET_WINDOW) expected[g].delete(i);
+          else if (expected[g][i].due > fall_edge) expected[g][i].optional = 1;
+        end
         directed[g].delete();
         if (group_mode[g] != MODE_OFF) group_mode[g] = MODE_NONE;
+      end
+      fork core_reset_effect(); join_none
+    endtask
+
+    task automatic core_reset_effect();
+      longint start = fall_edge;
+      wait (edge_count > start + RESET_WINDOW);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (expected[g].size() != 0) fail($sformatf("bench: group %0d expects verdicts after the reset window", g));
+        expected[g].delete();
         held[g] = g >= 2;
       end
       model_core_reset();
     endtask
 
-    // While the slices sweep, descriptors get a plain verdict.
+    // Descriptors at the first three edges after the release can be ignored,
+    // and later ones get a plain verdict while the slices sweep.
     task automatic core_reset_released();
       release_edge = edge_count;
       plain_window = 1;
       for (int g = 0; g < GROUPS; g++) group_mode[g] = MODE_OFF;
-      wait (edge_count >= release_edge + 4);
+      wait (edge_count >= release_edge + 3);
       for (int g = 0; g < GROUPS; g++) group_mode[g] = held[g] ? MODE_NONE : MODE_PLAIN;
       wait (edge_count >= release_edge + 480);
       for (int g = 0; g < GROUPS; g++) group_mode[g] = MODE_OFF;
@@ -1349,7 +1552,7 @@ module aqm_top_tb;
       write_control(32'h0);
       broadcast(ADDR_SLICE_CONTROL, 32'h5, 0);
       broadcast(ADDR_SHIFTS, (SHIFTS_RESET & ~32'h0300_0000) | (32'(random_range(4)) << 16), 0);
-      reg_write(ADDR_TICK_DIV, 32'h1);
+      write_tick_div(32'h1);
       wait_ready(4'hF);
       for (int g = 0; g < GROUPS; g++) model_slice_reset(g);
       set_traffic(MODE_FULL, 1, 1);
@@ -1359,19 +1562,29 @@ module aqm_top_tb;
       logic [31:0] data;
       logic [31:0] value = 32'h0000_FFFF & random32();
       logic [31:0] old_value = upd_period;
-      logic [31:0] time_value = 32'h0010_0000 + 32'(trial) * 32'h1000;
+      logic [31:0] marker = 32'h0000_0100 + 32'(trial);
       logic [31:0] second_value;
       bit          write_trial = trial % 2 == 0;
       bit          slverr;
       bit          done;
       bit          transfer_over;
-      realtime     time_written;
       realtime     asserted_at;
       realtime     released_at;
+      realtime     reached_by;
 
-      // replay detector
-      reg_write(ADDR_TIME, time_value);
-      time_written = apb_ended;
+      // Replay detector, the last write before the trial. The core reset
+      // clears TICK_DIV, so a replayed write of it shows after that reset.
+      // presetn leaves the counters running, so a replayed clear shows there.
+      // A read before it at random sets the request toggle to either value.
+      if (random_range(2) == 1) reg_read(ADDR_ID, data);
+      if (core) begin
+        write_tick_div(marker);
+      end else begin
+        drain();
+        reg_write(ADDR_CNT_CLEAR, 32'hF);
+        for (int g = 0; g < GROUPS; g++) for (int k = 0; k < 5; k++) pin_count[g][k] = 0;
+        traffic_hold = 0;
+      end
       wait_pclk(15);
       if (value == old_value) value = value ^ 32'h1;
 
@@ -1383,6 +1596,7 @@ module aqm_top_tb;
         end
         begin
           #(offset);
+          if (core) set_rst_n(1'b0);
           asserted_at = $realtime;
           if (apb) begin
             presetn   = 1'b0;
@@ -1390,12 +1604,9 @@ module aqm_top_tb;
             penable   = 1'b0;
             apb_abort = 1'b1;
           end
-          if (core) begin
-            rst_n = 1'b0;
-            core_reset_asserted();
-          end
+          if (core) core_reset_asserted();
           #(RESET_LENGTH);
-          rst_n   = 1'b1;
+          if (core) set_rst_n(1'b1);
           presetn = 1'b1;
           released_at = $realtime;
           if (core) fork core_reset_released(); join_none
@@ -1404,11 +1615,20 @@ module aqm_top_tb;
       join
 
       // outcome of the transfer under reset
+      // With rst_n alone, a transfer still open when the core reset reaches
+      // the APB half ends with pslverr and read data 0. That happens at most
+      // 3 clk and 3 pclk cycles after rst_n falls, and a transfer that ends
+      // before can complete normally.
+      reached_by = asserted_at + 3.0 * period_ns + 3.0 * PCLK_PERIOD;
       if (done && apb_ended >= asserted_at) begin
         if (apb) fail($sformatf("trial %0d: transfer completed after presetn was asserted", trial));
-        else if (!slverr || data !== 32'h0) begin
-          fail($sformatf("trial %0d: transfer under rst_n ended with pslverr %b prdata %h (started %0.1f ns, rst_n at %0.1f ns, ended %0.1f ns)",
-                         trial, slverr, data, apb_started, asserted_at, apb_ended));
+        else if (slverr && data !== 32'h0) begin
+          fail($sformatf("trial %0d: transfer under rst_n ended with pslverr and prdata %h", trial, data));
+        end else if (!slverr && apb_ended + 2.0 > reached_by) begin
+          fail($sformatf("trial %0d: transfer open %0.1f ns after rst_n fell ended without pslverr (started %0.1f ns, rst_n at %0.1f ns)",
+                         trial, apb_ended + 2.0 - asserted_at, apb_started, asserted_at));
+        end else if (!slverr && !write_trial && data !== old_value) begin
+          fail($sformatf("trial %0d: UPD_PERIOD read %h as rst_n fell, expected %h", trial, data, old_value));
         end
       end else if (done) begin
         if (slverr) fail($sformatf("trial %0d: transfer before the reset ended with pslverr", trial));
@@ -1424,12 +1644,16 @@ module aqm_top_tb;
         bit ok = 0;
         bit first_write = !write_trial;
         logic [31:0] expect_period;
+
+        // An access that starts 4 clk and 2 pclk cycles after the reset ends
+        // completes normally.
+        realtime settle = 4.0 * period_ns + 2.0 * PCLK_PERIOD;
         if (core) expect_period = UPD_PERIOD_RESET;
         else if (write_trial && done && apb_ended < asserted_at) expect_period = value;
         else expect_period = 32'hFFFF_FFFF;
         for (int attempt = 0; attempt < 12 && !ok; attempt++) begin
           realtime start = $realtime;
-          bit late = start > released_at + 4.0 * PCLK_PERIOD + 1.0;
+          bit late = start >= released_at + settle;
           if (first && first_write) begin
             apb_transfer(1'b1, ADDR_UPD_PERIOD, second_value, data, slverr, done);
             if (!done) fail($sformatf("trial %0d: first write after the reset did not complete", trial));
@@ -1444,7 +1668,7 @@ module aqm_top_tb;
             else if (!slverr && data !== ID_VALUE) fail($sformatf("trial %0d: first read after the reset returned %h, not ID", trial, data));
             ok = done && !slverr;
           end
-          if (slverr && late) fail($sformatf("trial %0d: pslverr %0.1f ns after the reset ended", trial, start - released_at));
+          if (slverr && late) fail($sformatf("trial %0d: pslverr on an access %0.1f ns after the reset ended", trial, start - released_at));
         end
         if (!ok) fail($sformatf("trial %0d: no access completed after the reset", trial));
 
@@ -1456,14 +1680,15 @@ module aqm_top_tb;
           fail($sformatf("trial %0d: UPD_PERIOD reads %h after presetn, expected %h or %h", trial, data, old_value, value));
         end
         upd_period = data;
-        reg_read(ADDR_TIME, data);
         if (core) begin
-          if (data > 32'(longint'(($realtime - released_at) / (period_ns * 120.0)) + 2)) begin
-            fail($sformatf("trial %0d: TIME reads %h after the core reset, a write was replayed", trial, data));
-          end
-        end else if (real'(longint'(data) - longint'(time_value)) < (apb_started - time_written) / period_ns - 4.0) begin
-          fail($sformatf("trial %0d: TIME reads %h, loaded with %h %0.1f ns earlier, a write was replayed",
-                         trial, data, time_value, apb_started - time_written));
+          reg_check(ADDR_TICK_DIV, TICK_DIV_RESET,
+                    $sformatf("trial %0d: TICK_DIV after the core reset (a replayed write leaves %h)", trial, marker));
+          check_time($sformatf("trial %0d: TIME after the core reset", trial));
+        end else begin
+          check_time($sformatf("trial %0d: TIME after presetn", trial));
+          drain();
+          check_counters($sformatf("trial %0d, a replayed clear would show: ", trial));
+          traffic_hold = 0;
         end
       end
       if (core) reset_configuration();
@@ -1503,14 +1728,14 @@ module aqm_top_tb;
         realtime duration;
         $display("[%0.0f ns] accesses while rst_n is held", $realtime);
         drain();
-        rst_n = 1'b0;
+        set_rst_n(1'b0);
         core_reset_asserted();
-        wait_pclk(4);
+        #(3.0 * period_ns + 3.0 * PCLK_PERIOD);
         reg_error(0, ADDR_ID, "read during rst_n", duration);
         reg_error(1, ADDR_UPD_PERIOD, "write during rst_n", duration);
         reg_error(0, flow_address(0, 3, 0), "flow-table read during rst_n", duration);
         #(real'(random_range(20000)) / 1000.0);
-        rst_n = 1'b1;
+        set_rst_n(1'b1);
         fork core_reset_released(); join_none
         wait_pclk(5);
         reg_check(ADDR_UPD_PERIOD, UPD_PERIOD_RESET, "UPD_PERIOD after the long reset");
@@ -1539,7 +1764,6 @@ module aqm_top_tb;
         ll_report_ok[g][traffic_flow[g][n]] = 1;
         classic_report_ok[g][traffic_flow[g][n]] = 1;
       end
-      freeze_time(24'h30_0000 + 24'(random_range(65536)));
       desc_gap       = 2;
       desc_percent   = 80;
       report_percent = 70;
@@ -1607,9 +1831,11 @@ module aqm_top_tb;
       wait_cycles(600);
       wait_ready(4'hF);
       prime_reports(4'hC);
-      wait_cycles(800);
+      wait_cycles(400);
+      write_time("second power cycle");
+      wait_cycles(400);
       drain();
-      check_time_frozen();
+      check_time("TIME after the power cycles");
       check_counters();
     endtask
 
@@ -1710,7 +1936,6 @@ module aqm_top_tb;
       power_up_all();
       broadcast(ADDR_SHIFTS, SHIFTS_RESET & ~32'h0300_0000, 0);
       setup_flows(12);
-      freeze_time(24'h10_0000 + 24'(random_range(65536)));
       for (int g = 0; g < GROUPS; g++) foreach (traffic_flow[g][n]) ll_report_ok[g][traffic_flow[g][n]] = 1;
       set_traffic(MODE_FULL, 0, 0);
 
@@ -1765,7 +1990,9 @@ module aqm_top_tb;
       end
       broadcast(ADDR_SHIFTS, (copy_shifts & ~32'h1F) | 32'(36 - PROB_W), 0);
       for (int g = 0; g < GROUPS; g++) add_setting(g, start_edge, edge_count - 40 + 32);
-      wait_cycles(2000);
+      wait_cycles(1000);
+      write_time("new gains");
+      wait_cycles(1000);
 
       // idle classic queues, p' must fall
       $display("[%0.0f ns] stopping traffic, idle classic queues from now on", $realtime);
@@ -1784,7 +2011,7 @@ module aqm_top_tb;
       end
       write_control(32'h0);
       wait_cycles(40);
-      check_time_frozen();
+      check_time("TIME after the gain changes");
       check_counters();
       broadcast_walks();
     endtask
@@ -2030,10 +2257,6 @@ module aqm_top_tb;
       longint ready_edge;
       $display("[%0.0f ns] slices 2 and 3 released in mid-traffic during a PI walk", $realtime);
 
-      // Move TIME on, which restarts the prescaler, because a tick is due every
-      // 65536 cycles and the walks since freeze_time may have passed one. A move
-      // back would leave buckets that the scrubber rewrote since looking live.
-      set_time(now_ticks + 24'd16);
       write_control(32'h1);
       broadcast(ADDR_GAINS, gains, 0);
       broadcast(ADDR_SHIFTS, shifts, 0);
@@ -2055,7 +2278,7 @@ module aqm_top_tb;
       drain();
       walk_setting(gains, shifts);
       check_walk_settings(4'hC, "walk after the release of slices 2 and 3", 1, GAINS_RESET, SHIFTS_RESET);
-      check_time_frozen();
+      check_time("TIME after the release of slices 2 and 3");
     endtask
 
     // A core reset of the minimum length in mid-traffic during a walk, then new
@@ -2065,15 +2288,14 @@ module aqm_top_tb;
       logic [31:0] shifts = (SHIFTS_RESET & ~32'h0300_001F) | 32'd23;
       longint ready_edge;
       $display("[%0.0f ns] core reset of %0.1f ns in mid-traffic during a PI walk", $realtime, RESET_LENGTH);
-      set_time(now_ticks + 24'd16);
       start_walk();
       set_traffic(MODE_FULL, 1, 1);
       wait_cycles(600);
       #(0.5 + real'(random_range(int'(period_ns * 1000.0) - 1000)) / 1000.0);
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       core_reset_asserted();
       #(RESET_LENGTH);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       traffic_hold = 1;
       fork core_reset_released(); join_none
       wait_pclk(5);
@@ -2170,26 +2392,79 @@ module aqm_top_tb;
       end
     endtask
 
+    // Buckets charged within one tick lapse together at a known edge. Probes
+    // at consecutive edges around it are redirected while their bucket is
+    // live and not after, which fixes the edge at which the slice takes
+    // time_now to the cycle. The threshold equals the charge, so a probe is
+    // redirected exactly when it finds its bucket live.
+    task automatic lapse_edges();
+      logic [127:0] tuple [GROUPS][4];
+      logic [23:0]  expiry;
+      longint       lapse;
+      $display("[%0.0f ns] probes on both sides of the edge at which charged buckets lapse", $realtime);
+      for (int g = 0; g < GROUPS; g++) begin
+        int  flow = special_flow[g][3];
+        bit  taken [BUCKETS];
+        for (int b = 0; b < BUCKETS; b++) taken[b] = 0;
+        write_flow(g, flow, {16'hFFFF, 16'd0, 16'(LAPSE_CHARGE), 16'd100});
+        schedule(g, edge_count + 8, 1, 0, {96'd0, make_report(flow, 1, 1000)});
+        for (int i = 0; i < 4; i++) begin
+          do begin
+            tuple[g][i] = {random32(), random32(), random32(), 8'(random32()), 8'(flow), 11'd10, 2'b01, 3'b000};
+          end while (taken[bucket_index(tuple[g][i])]);
+          taken[bucket_index(tuple[g][i])] = 1;
+        end
+      end
+      wait_directed();
+
+      // charge every bucket within one tick
+      wait (prescale_count == 16'd0);
+      @(negedge clk);
+      expiry = time_after(edge_count + 8 + NOW_EDGE) + 24'(LAPSE_CHARGE);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < 4; i++) schedule(g, edge_count + 8 + 2 * i, 0, 0, tuple[g][i]);
+      end
+      wait_directed();
+
+      // the first edge with the count at the expiry, and probes around it
+      lapse = edge_count;
+      while (time_after(lapse) != expiry) lapse++;
+      count_redirects  = 1;
+      redirect_seen    = 0;
+      redirect_checked = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < 4; i++) schedule(g, lapse - NOW_EDGE - 4 + g % 2 + 2 * i, 0, 0, tuple[g][i]);
+      end
+      wait_directed();
+      count_redirects = 0;
+      if (redirect_seen != GROUPS * 2 || redirect_checked != GROUPS * 4) begin
+        fail($sformatf("%0d of %0d probes around the lapse redirected, expected %0d", redirect_seen, redirect_checked, GROUPS * 2));
+      end
+    endtask
+
     task automatic run_scrub();
       logic [127:0] probe [GROUPS];
-      longint wrap_base;
-      logic [23:0] start_time = 24'h08_0000 + 24'(random_range(65536));
+      longint charged_edge;
       bring_up();
       wait_ready(4'h3);
       power_up_all();
-      setup_flows(10);
+      setup_flows(11);
       for (int g = 0; g < GROUPS; g++) begin
-        for (int i = 0; i < 3; i++) special_flow[g][i] = traffic_flow[g].pop_front();
+        for (int i = 0; i < 4; i++) special_flow[g][i] = traffic_flow[g].pop_front();
         foreach (traffic_flow[g][n]) begin
           ll_report_ok[g][traffic_flow[g][n]] = 1;
           classic_report_ok[g][traffic_flow[g][n]] = 1;
         end
       end
-      freeze_time(start_time);
+
       set_traffic(MODE_FULL, 0, 0);
       prime_reports(4'hF);
+      lapse_edges();
 
-      // charge one bucket per group far ahead
+      // one tick a cycle, so that charged buckets lapse within the run
+      write_tick_div(32'h1);
+
+      // charge one bucket per group about 48,000 ticks ahead
       $display("[%0.0f ns] charging one bucket per group", $realtime);
       for (int g = 0; g < GROUPS; g++) begin
         int flow = special_flow[g][2];
@@ -2203,11 +2478,10 @@ module aqm_top_tb;
         for (int i = 0; i < 12; i++) schedule(g, base + 4 + 2 * i, 0, 0, probe[g]);
       end
       wait_directed();
+      charged_edge = edge_count;
 
-      // advance time past every expiry and let the scrubber visit every bucket
-      set_time(now_ticks + 24'h40_0000);
-      wrap_base = edge_count;
-      $display("[%0.0f ns] time advanced by 2^22 ticks, traffic while the scrubber runs", $realtime);
+      // traffic while the charged buckets lapse and the scrubber visits every bucket
+      $display("[%0.0f ns] traffic while the charged buckets lapse and the scrubber runs", $realtime);
       desc_gap       = 2;
       desc_percent   = 50;
       report_percent = 50;
@@ -2221,16 +2495,15 @@ module aqm_top_tb;
       $display("[%0.0f ns] back-to-back descriptors and reports", $realtime);
       run_overrun();
       traffic_hold = 0;
-      while (edge_count < wrap_base + 34000) begin
+      while (edge_count < charged_edge + 50000) begin
         wait_cycles(5000);
         $display("[%0.0f ns] scrubber wait, %0d verdicts checked", $realtime, verdicts_total);
+        if (edge_count < charged_edge + 10000) write_time("scrubber wait");
       end
       drain();
-      model_scrub();
 
-      // a second jump would make an unscrubbed bucket look backlogged
-      set_time(start_time + 24'h80_0000 + 24'd60000);
-      $display("[%0.0f ns] time advanced past half the wrap of the original expiries", $realtime);
+      // the charged buckets have lapsed, so only the second probe is redirected
+      $display("[%0.0f ns] probes of the lapsed buckets", $realtime);
       for (int g = 0; g < GROUPS; g++) begin
         longint base = edge_count + 20;
         schedule(g, base, 1, 0, {96'd0, make_report(special_flow[g][2], 1, 1000)});
@@ -2238,7 +2511,7 @@ module aqm_top_tb;
         schedule(g, base + 6, 0, 0, probe[g]);
       end
       wait_directed();
-      check_time_frozen();
+      check_time("TIME after the scrubber pass");
       check_counters();
     endtask
 
@@ -2439,7 +2712,7 @@ module aqm_top_tb;
     task automatic run_aging();
       logic [15:0] delay_low  = 16'd1104;
       logic [15:0] delay_high = ~delay_low;
-      logic [23:0] charge_time;
+      longint      lapse_edge;
       longint      base;
       bring_up();
       wait_ready(4'h3);
@@ -2498,10 +2771,10 @@ module aqm_top_tb;
       // core reset with every PI word away from its swept value
       $display("[%0.0f ns] core reset, reading the PI window of groups 0 and 1 during their sweep", $realtime);
       old_pi = pi_word;
-      rst_n = 1'b0;
+      set_rst_n(1'b0);
       core_reset_asserted();
       #(RESET_LENGTH);
-      rst_n = 1'b1;
+      set_rst_n(1'b1);
       base = edge_count + CORE_SWEEP_DELAY;
       wait_pclk(6);
       sweep_reads(0, base, "core reset");
@@ -2519,7 +2792,7 @@ module aqm_top_tb;
       // saturated charges up to the expiry limit
       $display("[%0.0f ns] charges at saturation up to the expiry limit", $realtime);
       broadcast(ADDR_SHIFTS, copy_shifts & ~32'h1F00, 0);
-      freeze_time(24'h20_0000 + 24'(random_range(65536)));
+      write_tick_div(32'h1);
       set_traffic(MODE_FULL, 0, 0);
       for (int g = 0; g < GROUPS; g++) begin
         logic [127:0] descriptor = make_descriptor(g, aging_flow[g]);
@@ -2531,8 +2804,9 @@ module aqm_top_tb;
       end
       wait_directed();
 
-      // buckets charged far ahead keep their expiry while the scrubber passes
-      // and other descriptors read expired buckets
+      // Buckets charged 65,535 ticks ahead keep their expiry while the
+      // scrubber passes and other descriptors read expired buckets. Time runs
+      // at one tick a cycle from here on.
       $display("[%0.0f ns] charged buckets while the scrubber passes", $realtime);
       for (int g = 0; g < GROUPS; g++) begin
         write_flow(g, aging_flow[g] + 1, {16'hFFFF, 16'd1000, 16'd1000, 16'(random_range(20000))});
@@ -2566,13 +2840,11 @@ module aqm_top_tb;
       end
       wait_directed();
 
-      // Move time past every expiry and let the scrubber make a full pass beside
-      // pairs of low-latency descriptors to one bucket two cycles apart, whose
-      // write-back meets the second read of each pair. The second jump would
-      // make an unscrubbed bucket look backlogged again.
+      // Let the scrubber make a full pass beside pairs of low-latency
+      // descriptors to one bucket two cycles apart, whose write-back meets the
+      // second read of each pair, then wait until the charged buckets lapse.
       $display("[%0.0f ns] scrubber pass beside pairs of descriptors to one bucket", $realtime);
-      charge_time = now_ticks;
-      set_time(charge_time + 24'h40_0000);
+      lapse_edge = edge_count + 65535 + 100;
       for (int g = 0; g < GROUPS; g++) begin
         base = edge_count + 8;
         while (base < edge_count + 34000) begin
@@ -2587,9 +2859,11 @@ module aqm_top_tb;
           base += 5 + random_range(3);
         end
       end
+      wait_cycles(1000);
+      write_time("scrubber pass");
       wait_directed();
-      model_scrub();
-      set_time(charge_time + 24'h80_0000 + 24'd100000);
+      wait_edge(lapse_edge);
+      $display("[%0.0f ns] descriptors of the lapsed buckets", $realtime);
       for (int g = 0; g < GROUPS; g++) begin
         base = edge_count + 8;
         for (int i = 0; i < CHARGED; i++) begin
@@ -2597,7 +2871,137 @@ module aqm_top_tb;
         end
       end
       wait_directed();
-      check_time_frozen();
+      check_time("TIME after the buckets lapsed");
+      check_counters();
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // TIME writes against queue protection
+    // ---------------------------------------------------------------------------
+
+    function automatic int probe_flow(int i);
+      return (i == 0) ? 0 : 5;
+    endfunction
+
+    // The probe flows get no native ramp and p' of 2047, from one PI update of
+    // the swept word at GAINS 2047, GAIN_SHIFT 0 and a classic delay of 1.
+    // SHIFTS and GAINS return to their reset values afterwards.
+    task automatic prepare_probe_flows(input int count);
+      logic [31:0] data;
+      logic [31:0] gains  = {16'd0, 16'd2047};
+      logic [31:0] shifts = SHIFTS_RESET & ~32'h1F;
+      $display("[%0.0f ns] %0d probe flows: threshold %0d, p' 2047 from one PI update", $realtime, count, PROBE_THRESHOLD);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < count; i++) write_flow(g, probe_flow(i), {16'd0, 16'd65535, 16'(PROBE_THRESHOLD), 16'd0});
+      end
+      broadcast(ADDR_GAINS, gains, 0);
+      broadcast(ADDR_SHIFTS, shifts, 0);
+      set_traffic(MODE_FULL, 0, 0);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < count; i++) schedule(g, edge_count + 8 + 2 * i, 1, 0, {96'd0, make_report(probe_flow(i), 0, 1)});
+      end
+      wait_directed();
+
+      // one walk up to the last probe flow
+      reg_write(ADDR_UPD_PERIOD, 32'd64);
+      upd_period = 32'd64;
+      write_control(top_control | 32'h2);
+      wait_cycles(64 * (probe_flow(count - 1) + 2) + 40);
+      write_control(top_control & ~32'h2);
+      wait_cycles(40);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < count; i++) begin
+          int          flow  = probe_flow(i);
+          logic [31:0] state = pi_next(pi_word[g][flow], 16'd0, delay_c[g][flow], reported_c[g][flow], reported_l[g][flow],
+                                       gains, shifts);
+          reg_read(pi_address(g, flow), data);
+          if (data !== state || longint'(pi_prob(data)) != 2047) begin
+            fail($sformatf("PI word of group %0d flow %0d is %h after its update, expected %h", g, flow, data, state));
+          end
+          pi_word[g][flow]    = data;
+          reported_c[g][flow] = 0;
+          reported_l[g][flow] = 0;
+        end
+      end
+      broadcast(ADDR_SHIFTS, SHIFTS_RESET, 0);
+      broadcast(ADDR_GAINS, GAINS_RESET, 0);
+    endtask
+
+    // tuples of the probe flows in distinct buckets, the same in every group
+    function automatic void pick_probes(input int count);
+      bit taken [BUCKETS];
+      for (int b = 0; b < BUCKETS; b++) taken[b] = 0;
+      for (int i = 0; i < PROBES; i++) begin
+        logic [127:0] descriptor;
+        do begin
+          descriptor = {random32(), random32(), random32(), 8'(random32()), 8'(probe_flow(i % count)), 11'd1000, 2'b01, 3'b000};
+        end while (taken[bucket_index(descriptor)]);
+        taken[bucket_index(descriptor)] = 1;
+        probe_desc[i] = descriptor;
+      end
+    endfunction
+
+    // One packet of every probe tuple in every group. Each finds its bucket
+    // idle, so its score is one charge and no verdict may be redirected.
+    task automatic send_probes(input string phase);
+      set_traffic(MODE_FULL, 0, 0);
+      count_redirects  = 1;
+      redirect_seen    = 0;
+      redirect_checked = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        longint base = edge_count + 8;
+        for (int i = 0; i < PROBES; i++) schedule(g, base + 3 * i, 0, 0, probe_desc[i]);
+      end
+      wait_directed();
+      count_redirects = 0;
+      $display("[%0.0f ns] %s: %0d of %0d verdicts redirected", $realtime, phase, redirect_seen, redirect_checked);
+      if (redirect_seen != 0 || redirect_checked != GROUPS * PROBES) begin
+        fail($sformatf("%s: %0d of %0d verdicts redirected, expected none of %0d", phase, redirect_seen, redirect_checked,
+                       GROUPS * PROBES));
+      end
+    endtask
+
+    task automatic idle_wait(input int cycles, input string phase);
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(cycles / 4);
+        $display("[%0.0f ns] %s, %0d of %0d idle cycles", $realtime, phase, (i + 1) * (cycles / 4), cycles);
+      end
+    endtask
+
+    task automatic run_time_write();
+      logic [23:0] value;
+
+      // case A: a write after the sweep, before any traffic
+      bring_up();
+      write_control(32'h0);
+      wait_ready(4'hF);
+      $display("[%0.0f ns] case A: TIME written with 900000 after the sweep", $realtime);
+      reg_write(ADDR_TIME, 32'h0090_0000);
+      check_time("case A: TIME after the write");
+      prepare_probe_flows(1);
+      pick_probes(1);
+      send_probes("case A, flow 0 in 40 buckets");
+
+      // case B: writes in traffic at one tick a cycle, after every bucket has
+      // lapsed and been scrubbed
+      $display("[%0.0f ns] case B: core reset, one tick a cycle", $realtime);
+      bring_up();
+      write_control(32'h0);
+      wait_ready(4'hF);
+      write_tick_div(32'h1);
+      prepare_probe_flows(2);
+      pick_probes(2);
+      send_probes("case B, flows 0 and 5, first packets");
+      idle_wait(70000, "case B, buckets lapse and are scrubbed");
+      value = time_count - 24'h10_0000;
+      reg_write(ADDR_TIME, {8'd0, value});
+      check_time("case B: TIME after a write 2^20 ticks back");
+      send_probes("case B, after TIME was written 2^20 ticks back");
+      idle_wait(70000, "case B, buckets lapse and are scrubbed");
+      value = time_count + 24'h90_0000;
+      reg_write(ADDR_TIME, {8'd0, value});
+      check_time("case B: TIME after a write 2^23 + 2^20 ticks on");
+      send_probes("case B, after TIME was written 2^23 + 2^20 ticks on");
       check_counters();
     endtask
   endclass
@@ -2632,13 +3036,31 @@ module aqm_top_tb;
     clk_period_seen = $realtime - clk_edge_time;
     clk_edge_time   = $realtime;
     edge_count++;
+    bench.step_time();
   end
 
-  // watchdog
+  // watchdog, restarted by every test of the run
   initial begin
-    #3_000_000;
-    bench.fail("watchdog expired");
-    bench.finish_bench();
+    watchdog_at = 4_000_000.0;
+    forever begin
+      #10_000;
+      if ($realtime > watchdog_at) begin
+        bench.fail("watchdog expired");
+        bench.finish_bench();
+      end
+    end
+  end
+
+  // pready stays low once presetn has reset the APB half
+  initial apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    if (presetn_pin) apb_reset_edges = 0;
+    else if (apb_reset_edges < 3) apb_reset_edges++;
+  end
+
+  always @(negedge pclk) begin
+    if (apb_reset_edges >= 3 && pready !== 1'b0) bench.fail("pready is high while presetn holds the APB half in reset");
   end
 
   // Copy what the bench drives to the pins with nonblocking assignments from
@@ -2700,60 +3122,54 @@ module aqm_top_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    errors         = 0;
-    edge_count     = 0;
-    traffic_hold   = 0;
-    plain_window   = 0;
-    desc_gap       = 2;
-    desc_percent   = 50;
-    report_percent = 50;
-    sojourn_limit  = 3000;
-    window_start   = 0;
-    window_end     = 0;
-    latency_min    = 1 << 30;
-    latency_max    = -1;
-    verdicts_total = 0;
-    apb_abort      = 0;
-    apb_started    = 0.0;
-    apb_ended      = 0.0;
+    string tests [$];
+    int    from = 0;
+    errors          = 0;
+    edge_count      = 0;
+    verdicts_total  = 0;
+    latency_min     = 1 << 30;
+    latency_max     = -1;
+    apb_abort       = 0;
+    apb_started     = 0.0;
+    apb_ended       = 0.0;
+    core_stage1     = 0;
+    core_stage2     = 0;
     for (int g = 0; g < GROUPS; g++) begin
-      desc_valid[g]     = 1'b0;
-      desc_data[g]      = '0;
-      report_valid[g]   = 1'b0;
-      report_data[g]    = '0;
-      group_mode[g]     = MODE_OFF;
-      random_descs[g]   = 0;
-      random_reports[g] = 0;
-      held[g]           = 0;
-      last_desc[g]      = -10;
-      last_report[g]    = -10;
-      window_count[g]   = 0;
-      for (int f = 0; f < FLOWS; f++) begin
-        flow_entry[g][f]        = '0;
-        ll_report_ok[g][f]      = 0;
-        classic_report_ok[g][f] = 0;
-      end
+      held[g] = 0;
+      for (int f = 0; f < FLOWS; f++) flow_entry[g][f] = '0;
     end
     bench.model_core_reset();
     #1;
 
-    case (test_name)
-      "workload":   bench.run_workload();
-      "registers":  bench.run_registers();
-      "reset_core": bench.run_resets(1, 0);
-      "reset_apb":  bench.run_resets(0, 1);
-      "reset_both": bench.run_resets(1, 1);
-      "power":      bench.run_power();
-      "gains":      bench.run_gains();
-      "scrub":      bench.run_scrub();
-      "aging":      bench.run_aging();
-      default:      bench.fail($sformatf("unknown test %s", test_name));
-    endcase
-    bench.wait_cycles(LATENCY + 4);
-    for (int g = 0; g < GROUPS; g++) begin
-      if (expected[g].size() != 0) bench.fail($sformatf("group %0d still waits for %0d verdicts", g, expected[g].size()));
+    // tests of the run, separated by commas
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     end
-    $display("[%0.0f ns] %s done, %0d verdicts checked", $realtime, test_name, verdicts_total);
+    foreach (tests[t]) begin
+      bench.start_test();
+      watchdog_at = $realtime + 4_000_000.0;
+      case (tests[t])
+        "workload":   bench.run_workload();
+        "registers":  bench.run_registers();
+        "reset_core": bench.run_resets(1, 0);
+        "reset_apb":  bench.run_resets(0, 1);
+        "reset_both": bench.run_resets(1, 1);
+        "power":      bench.run_power();
+        "gains":      bench.run_gains();
+        "scrub":      bench.run_scrub();
+        "aging":      bench.run_aging();
+        "time_write": bench.run_time_write();
+        default:      bench.fail($sformatf("unknown test %s", tests[t]));
+      endcase
+      bench.wait_cycles(LATENCY + 4);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (expected[g].size() != 0) bench.fail($sformatf("group %0d still waits for %0d verdicts", g, expected[g].size()));
+      end
+      $display("[%0.0f ns] %s done, %0d verdicts checked", $realtime, tests[t], verdicts_total);
+    end
     bench.finish_bench();
   end
 

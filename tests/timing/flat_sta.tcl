@@ -174,6 +174,70 @@ foreach slice $slices {
   }
 }
 
+# Reset assertion
+# Every reset asserts just after an edge of its synchronizer's clock, so the paths from the last stage
+# through the asynchronous pins of the registers it clears are timed like any other path. They matter
+# where they reach what that reset does not clear: the memories' pins, and registers of another reset
+# domain. The analysis turns on the clear and preset arcs, which it leaves off by default, for these
+# paths alone. In shift mode the synchronizers are bypassed and the reset ports are bounded instead.
+set reset_assertion {max "" min ""}
+if {$mode ne "shift"} {
+  if {![info exists ::env(FLAT_RESET_ARCS)] || $::env(FLAT_RESET_ARCS) ne "off"} {
+    sta::set_preset_clr_arcs_enabled 1
+  }
+  set memory_pins {}
+  foreach slice $slices {
+    foreach memory [get_cells -quiet $slice/*] {
+      if {[string match RM_IHPSG13_* [get_property $memory ref_name]]} {
+        foreach pin [get_pins -quiet -of_objects $memory -filter "direction == input"] {
+          if {![string match *CLK [get_full_name $pin]]} {
+            lappend memory_pins $pin
+          }
+        }
+      }
+    }
+  }
+  puts "flat: [llength $memory_pins] memory input pins"
+  set synchronizers {
+    u_core_reset.stage2* {memory pins} memory
+    u_apb.u_apb_reset.stage2* {the APB half's request} {u_apb.req_* u_apb.req_toggle*}
+    u_apb.u_apb_link_reset.stage2* {the APB half's transfer state and outputs} {u_apb.busy* u_apb.pready* u_apb.closing*}
+  }
+  foreach {name label ends} $synchronizers {
+    set start [get_cells -quiet $name]
+    if {[llength $start] != 1} {
+      puts "flat: reset synchronizer $name is missing"
+      puts "flat: FAIL"
+      exit 1
+    }
+    if {$ends eq "memory"} {
+      set to $memory_pins
+    } else {
+      set to [get_pins -quiet -of_objects [get_cells -quiet $ends] -filter "direction == input"]
+    }
+    if {[string match *outputs $label]} {
+      set to [concat $to [get_ports {pslverr prdata[*]}]]
+    }
+    foreach side {max min} {
+      set path_ends [find_timing_paths -from $start -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $path_ends]} {
+        puts "flat: no [dict get {max setup min hold} $side] path from [get_full_name $start] to $label"
+        puts "flat: FAIL"
+        exit 1
+      }
+      set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+      puts [format "flat: reset assertion from %s to %s, %s slack %.3f ns at %s" [get_full_name $start] $label \
+        [dict get {max setup min hold} $side] $slack [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
+      if {[dict get $reset_assertion $side] eq "" || $slack < [dict get $reset_assertion $side]} {
+        dict set reset_assertion $side [format %.3f $slack]
+      }
+    }
+  }
+  report_checks -from [get_cells u_core_reset.stage2*] -to $memory_pins -path_delay max -digits 3 >> $report
+  report_checks -from [get_cells u_core_reset.stage2*] -to $memory_pins -path_delay min -digits 3 >> $report
+  sta::set_preset_clr_arcs_enabled 0
+}
+
 # Compare with the 0.1 ns goal of release 1.1
 foreach {name value} [list setup $setup_wns hold $hold_wns "reset recovery" [dict get $reset_margin max] \
     "reset removal" [dict get $reset_margin min]] {
@@ -190,6 +254,14 @@ puts $row [join [list $mode $corner $cells \
   [expr {$top_spef eq "" ? "none" : $top_spef}] $slice_spef] ,]
 close $row
 
+foreach side {max min} {
+  set slack [dict get $reset_assertion $side]
+  if {$slack ne "" && $slack < 0} {
+    puts "flat: negative [dict get {max setup min hold} $side] slack on a reset assertion path in $mode at the $corner corner"
+    puts "flat: FAIL"
+    exit 1
+  }
+}
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "flat: negative slack in $mode at the $corner corner with the $cells cells"
   puts "flat: FAIL"

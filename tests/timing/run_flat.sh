@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Flat timing of the block
 #   run_flat.sh [final|cts|place]
-# FLAT_SLICE_DB, FLAT_TOP_DB, FLAT_SLICE_RUN, FLAT_TOP_RUN and FLAT_WORK point it at another set.
+# FLAT_SLICE_DB, FLAT_TOP_DB, FLAT_SLICE_RUN, FLAT_TOP_RUN and FLAT_WORK point it at another set;
+# FLAT_MODES, FLAT_CORNERS and FLAT_LIBS narrow it to some sessions.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -13,6 +14,9 @@ slice_run=${FLAT_SLICE_RUN:-build/signoff/aqm_slice}
 top_run=${FLAT_TOP_RUN:-build/signoff/aqm_top}
 top_results=build/aqm_top/results/ihp-sg13g2/aqm_top/base
 table=$work/flat_timing.csv
+modes=${FLAT_MODES:-func func_sw_off shift}
+corners=${FLAT_CORNERS:-slow fast}
+libraries=${FLAT_LIBS:-platform kit}
 start=$SECONDS
 
 # Take the netlist and parasitics of one level at one corner from its named sign-off run.
@@ -71,11 +75,11 @@ done
 # Time every mode at each corner with each cell library, one corner per session
 rm -f "$work"/*.csv "$work"/*.rpt
 failed=()
-for corner in slow fast; do
+for corner in $corners; do
   read -r slice_netlist slice_spef <<< "${inputs[slice_$corner]}"
   read -r top_netlist top_spef <<< "${inputs[top_$corner]}"
-  for cells in platform kit; do
-    for mode in func func_sw_off shift; do
+  for cells in $libraries; do
+    for mode in $modes; do
       run=${mode}_${corner}_$cells
       echo "flat: running $mode at the $corner corner with the $cells cell library"
       status=0
