@@ -24,7 +24,12 @@ ADDR_SEED = 0x002C
 
 GAINS = (20000 << 16) | 3000
 SEED = 0x6A09E667
-HELD_TIME = 0x100000
+
+# TIME cannot be loaded, so the bench holds the count wherever it stands and reads it.
+# The case is built at the count that the reset rate reaches in this schedule, the
+# lowest that the bench can meet, and again at HELD_TIME_HIGH. Both must give the
+# same case, and the bench checks that its count lies between them.
+HELD_TIME_HIGH = 0x100000
 
 RECORD_REGISTER = 1
 RECORD_FLOW = 2
@@ -62,8 +67,9 @@ def flow_plan(rand, flow):
     return entry, classic_delay, rand.randrange(200, 3000)
 
 
-def build_group(group, prob_w):
-    """Run the model of one slice through the setup and the traffic of its group.
+def build_group(group, prob_w, held_time=None):
+    """Run the model of one slice through the setup and the traffic of its group,
+    with the count held at held_time, or where the reset rate has taken it.
     Cycles are those of the slice; the block adds the same two stages to
     descriptors and reports, so their order is kept."""
     case = Case(f"{NAME}_{group}", prob_w, seed=40 + group)
@@ -109,7 +115,9 @@ def build_group(group, prob_w):
 
     # traffic with time held
     start = cycle + (cycle & 1) + 40
-    case.time(start - 20, HELD_TIME, 0, 1)
+    if held_time is None:
+        held_time = case.time_at(start - 20)
+    case.time(start - 20, held_time, 0, 1)
 
     # Part of the low-latency packets reuse a few microflows, whose buckets fill up while time is held.
     pool = [[case.tuple_for(flow) for _ in range(POOL)] for flow in range(FLOWS)]
@@ -136,7 +144,7 @@ def build_group(group, prob_w):
         if event.kind == KIND_CONFIG and not event.fields["write"] and address >= m.ADDR_PI_BASE:
             records.append(record(RECORD_PI, group, address & 0xFF, 0, event.fields["expected"]))
     verdicts = [(cycle - start, verdict) for cycle, verdict, _ in case.verdicts]
-    return records, traffic, verdicts
+    return records, traffic, verdicts, held_time
 
 
 def counts_by_kind(verdicts):
@@ -156,13 +164,20 @@ def main():
     stim = []
     traffic = []
     expected = []
+    held_low = 0
     for group in range(GROUPS):
-        records, group_traffic, verdicts = build_group(group, prob_w)
+        records, group_traffic, verdicts, low = build_group(group, prob_w)
+
+        # check that the held count does not change the case
+        if build_group(group, prob_w, HELD_TIME_HIGH)[:3] != (records, group_traffic, verdicts):
+            raise SystemExit(f"{NAME}: group {group} differs between held counts {low:#x} and {HELD_TIME_HIGH:#x}")
+        held_low = max(held_low, low)
         counts = counts_by_kind(verdicts)
         missing = [k for k, n in counts.items() if n == 0]
         if missing:
             raise SystemExit(f"{NAME}: group {group} has no verdict of kind {', '.join(missing)}")
-        print(f"{NAME}: group {group}: " + ", ".join(f"{k} {n}" for k, n in counts.items()))
+        print(f"{NAME}: group {group}: " + ", ".join(f"{k} {n}" for k, n in counts.items())
+              + f"; the same at held counts {low:#x} and {HELD_TIME_HIGH:#x}")
         if group == 0:
             stim += records
         else:
@@ -171,9 +186,9 @@ def main():
         expected += [(group, offset, verdict) for offset, verdict in verdicts]
 
     # Records are read in order: registers, flow entries, setup reports, PI
-    # words, the held time, then the traffic of both groups by cycle.
+    # words, the range of held counts, then the traffic of both groups by cycle.
     stim.sort(key=lambda r: (int(r[:2], 16), int(r[8:16], 16), int(r[2:4], 16)))
-    stim.append(record(RECORD_TIME, 0, 0, 0, HELD_TIME))
+    stim.append(record(RECORD_TIME, 0, 0, 0, (HELD_TIME_HIGH << 32) | held_low))
     traffic.sort(key=lambda r: (int(r[8:16], 16), int(r[2:4], 16)))
     stim += traffic
     records = len(stim)

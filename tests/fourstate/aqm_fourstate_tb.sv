@@ -139,31 +139,55 @@ module aqm_fourstate_tb;
   endtask
 
   // unknown watch on every block output
-  // Control outputs are watched from reset assertion on, data outputs too,
-  // because the stream registers and the APB read register are all reset.
-  logic watch = 1'b0;
+  // Data outputs are watched with the control outputs, because the stream
+  // registers and the APB read register are all reset. Each watch starts just
+  // after the third edge of its clock, where the edge-asserted reset of that
+  // domain has taken effect from the unknown start at the latest.
+  localparam int RESET_EDGES = 3;
+
+  logic watch_clk  = 1'b0;
+  logic watch_pclk = 1'b0;
   int   edge_count = 0;
 
   always @(posedge clk) edge_count <= edge_count + 1;
 
-  always @(negedge clk) begin
-    if (watch) begin
-      for (int g = 0; g < 4; g++) begin
-        if (^verdict_valid[g] === 1'bx) fail($sformatf("verdict%0d_valid is %b", g, verdict_valid[g]));
-        if (^verdict_data[g] === 1'bx) fail($sformatf("verdict%0d_data is %h", g, verdict_data[g]));
-      end
-      if (^scan_out === 1'bx) fail($sformatf("scan_out is %b", scan_out));
-      if (^regs_cfg_ack === 1'bx) fail($sformatf("cfg_ack into the registers is %b", regs_cfg_ack));
-      if (^regs_ready === 1'bx) fail($sformatf("slice_ready into the registers is %b", regs_ready));
+  task automatic check_clk_outputs();
+    for (int g = 0; g < 4; g++) begin
+      if (^verdict_valid[g] === 1'bx) fail($sformatf("verdict%0d_valid is %b", g, verdict_valid[g]));
+      if (^verdict_data[g] === 1'bx) fail($sformatf("verdict%0d_data is %h", g, verdict_data[g]));
     end
+    if (^scan_out === 1'bx) fail($sformatf("scan_out is %b", scan_out));
+    if (^regs_cfg_ack === 1'bx) fail($sformatf("cfg_ack into the registers is %b", regs_cfg_ack));
+    if (^regs_ready === 1'bx) fail($sformatf("slice_ready into the registers is %b", regs_ready));
+  endtask
+
+  task automatic check_pclk_outputs();
+    if (^pready === 1'bx) fail($sformatf("pready is %b", pready));
+    if (^pslverr === 1'bx) fail($sformatf("pslverr is %b", pslverr));
+    if (^prdata === 1'bx) fail($sformatf("prdata is %h", prdata));
+  endtask
+
+  // open each watch with a check just after its third edge
+  initial begin
+    repeat (RESET_EDGES) @(posedge clk);
+    #1;
+    check_clk_outputs();
+    watch_clk = 1'b1;
+  end
+
+  initial begin
+    repeat (RESET_EDGES) @(posedge pclk);
+    #1;
+    check_pclk_outputs();
+    watch_pclk = 1'b1;
+  end
+
+  always @(negedge clk) begin
+    if (watch_clk) check_clk_outputs();
   end
 
   always @(negedge pclk) begin
-    if (watch) begin
-      if (^pready === 1'bx) fail($sformatf("pready is %b", pready));
-      if (^pslverr === 1'bx) fail($sformatf("pslverr is %b", pslverr));
-      if (^prdata === 1'bx) fail($sformatf("prdata is %h", prdata));
-    end
+    if (watch_pclk) check_pclk_outputs();
   end
 
   // APB access, driven and sampled at the falling edge
@@ -376,7 +400,7 @@ module aqm_fourstate_tb;
       end
     end
     for (int g = 2; g < 4; g++) begin
-      if (verdict_valid[g] !== 1'b0) fail($sformatf("group %0d gave a verdict while isolated", g));
+      if (watch_clk && verdict_valid[g] !== 1'b0) fail($sformatf("group %0d gave a verdict while isolated", g));
     end
   end
 
@@ -468,6 +492,8 @@ module aqm_fourstate_tb;
   int          flows;
   int          enabled_edge;
   logic [23:0] held_time;
+  logic [23:0] held_low;
+  logic [23:0] held_high;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -478,8 +504,6 @@ module aqm_fourstate_tb;
     #1;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    #1;
-    watch = 1'b1;
     repeat (10) @(negedge pclk);
     rst_n   = 1'b1;
     presetn = 1'b1;
@@ -569,17 +593,20 @@ module aqm_fourstate_tb;
     end
     $display("fourstate: flows 0 to %0d updated once, %0d PI words read back", flows - 1, last - cursor);
 
-    // Hold the time count: wait out the tick in progress, then load TIME.
+    // Hold the time count with the largest divider and read where it stands.
+    // TIME cannot be loaded, so the case holds for a range of counts and the count must lie in it.
+    // The next tick is over 65,000 cycles away, far beyond the traffic.
     cursor = last;
-    if (record_kind(cursor) != RECORD_TIME) fail($sformatf("record %0d is not the held time", cursor));
-    held_time = stim[cursor][23:0];
+    if (record_kind(cursor) != RECORD_TIME) fail($sformatf("record %0d is not the range of held counts", cursor));
+    held_low  = stim[cursor][23:0];
+    held_high = stim[cursor][55:32];
     apb_write(ADDR_TICK_DIV, 32'hFFFF, 1'b0);
-    repeat (300) @(negedge clk);
-    apb_write(ADDR_TIME, {8'h0, held_time}, 1'b0);
-    repeat (20) @(negedge clk);
     apb_read(ADDR_TIME, rdata, 1'b0);
-    if (rdata !== {8'h0, held_time}) fail($sformatf("TIME reads %h, loaded %h", rdata, held_time));
-    $display("fourstate: time count held at %h", held_time);
+    held_time = rdata[23:0];
+    if (rdata[31:24] !== 8'h0 || held_time < held_low || held_time > held_high) begin
+      fail($sformatf("TIME reads %h, outside the held counts %h to %h of the case", rdata, held_low, held_high));
+    end
+    $display("fourstate: time count held at %h, the case holds for %h to %h", held_time, held_low, held_high);
 
     // traffic while the slices stay unknown
     cursor = cursor + 1;
@@ -615,7 +642,8 @@ module aqm_fourstate_tb;
     $display("fourstate: counters read, STATUS %h", rdata);
 
     // result
-    watch = 1'b0;
+    watch_clk  = 1'b0;
+    watch_pclk = 1'b0;
     if (errors == 0) begin
       $display("FOURSTATE PASS");
       $finish;
