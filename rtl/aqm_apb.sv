@@ -214,9 +214,21 @@ module aqm_apb (
   // A request waits while the register block is busy.
   assign accept = (req_sync != req_seen) & ~issued & ~core_busy;
 
+  // core half out of reset
+  // Keep the flop: it equals the first stage of the slice reset
+  // synchronizers, and synthesis would otherwise merge it into one of them,
+  // which then drives the link-up synchronizer besides its second stage.
+  (* keep *)
   always_ff @(posedge clk or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
-      core_up        <= 1'b0;
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
       req_seen       <= 1'b0;
       issued         <= 1'b0;
       core_req_valid <= 1'b0;
@@ -225,7 +237,6 @@ module aqm_apb (
       core_req_wdata <= '0;
       ack_toggle     <= 1'b0;
     end else begin
-      core_up        <= 1'b1;
       core_req_valid <= accept;
       if (accept) begin
         req_seen       <= req_sync;
