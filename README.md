@@ -176,10 +176,7 @@ make test
 ```
 
 It runs, in order: lock, design, bench, coverage and mutants of the slice and
-of the block; the same checks of both ECO levels on the patched copy of the
-sources (`make eco-src`); the 1.2 tests on the 1.1 RTL, where exactly the two
-runs that hold the directed cases of the faults must fail
-(`make eco-tests-on-1.1`); the slice flow through global placement; the
+of the block; the slice flow through global placement; the
 floorplan check on that database (a miss counts as open only where
 `signoff/pending` lists it); the floorplan check on a database with a flipped
 macro, which must fail; and `signoff run --early` on the placed slice and on a
@@ -197,15 +194,13 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the block flow on the slice's views; `top-eco2` mends what sign-off still finds after the timing ECO (clock slew at a register, capacitance), `top-eco3` repairs hold on its extraction, and its database is the signed-off block |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
 | `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-slice-stray-bad`, `scan-top`, `spare-map`, `spare-map-bad`, `upf-check`, `upf-check-place`, `upf-check-final`, `upf-check-final-bad` | the project's own function, scan, spare-map and power-intent checks |
-| `make flat-timing`, `clock-tree`, `clock-tree-bad`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy with the reset margin into each slice, clock latency and skew with the length of every leaf net (300 um at the top), the IR sum of both levels |
+| `make flat-timing`, `clock-tree`, `clock-tree-bad`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy with the reset margin into each slice and the reset assertion paths to the memories and the APB half, clock latency and skew with the length of every leaf net (300 um at the top), the IR sum of both levels |
 | `make layout-tm2`, `layout-tm2-bad`, `layout-vddsw`, `layout-vddsw-bad` | TopMetal2 spacing (TM2.bR) and VDD_SW reach on the block GDS |
 | `make top-early`, `slice-early` | early sign-off of the constraints |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, every own check, then the 1.2 tests on the 1.1 RTL, the delivery proof, the ECO of both levels, their sign-off and every own check on the ECO databases |
-| `make handoff`, `handoff-check-lib`, `handoff-check-lib-bad`, `handoff-check-lef`, `handoff-check-lef-bad` | the hand-off views of both ECO levels into `build/handoff_eco/` with a manifest, and the checks of the block's Liberty model and of both LEFs against the layout; with `HANDOFF_SET=base`, those of release 1.1 into `build/handoff/` |
-| `make eco-src`, `eco-base-src`, `eco-slice-synth`, `eco-top-synth`, `eco-changed`, `eco-changed-bad` | the patched copy of the sources in `build/eco/src` (and the 1.1 RTL with the new tests in `build/eco/base`), its resynthesis at both levels with the base flow's settings, and the listing of the registers whose logic the patch changes |
-| `make eco-slice`, `eco-slice-views`, `eco-top`, `eco-images` | the metal-only ECO of each level on its signed-off 1.1 database, the slice's views after it, and the pictures |
-| `make eco-signoff-slice`, `eco-signoff-top`, `eco-checks` | sign-off of both ECO levels, and every own check on the ECO databases with its bad input (flat timing on the named runs `aqm_slice_eco` and `aqm_top_eco`) |
-| `make eco-tests-on-1.1`, `eco-tests-on-1.1-bad`, `formal-delivery`, `formal-delivery-bad` | the 1.2 tests on the 1.1 RTL, and the proof that no PI update reaches a slice before its broadcast registers have arrived after a reset |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, every own check with its bad input, and the delivery proof |
+| `make handoff`, `handoff-check-lib`, `handoff-check-lib-bad`, `handoff-check-lef`, `handoff-check-lef-bad` | the hand-off views of both levels into `build/handoff/` with a manifest, and the checks of the block's Liberty model and of both LEFs against the layout |
+| `make formal-delivery`, `formal-delivery-bad` | the proof that no PI update reaches a slice before its broadcast registers have arrived after a reset |
+| `make flat-reset-arcs-bad` | flat timing with the clear and preset arcs off, which must find no reset assertion path to the memories |
 
 The kit's DRC deck does not flag the TopMetal2 wide-line spacing rule TM2.bR
 on a 4 um gap, so `make layout-tm2` stands in for it.
@@ -218,8 +213,11 @@ on a 4 um gap, so `make layout-tm2` stands in for it.
   outcome wherever two requests meet.
 - `doc/design_review.rst`: the review table of the plan, of the block power
   grid and of the functional review of release 1.1.
-- `eco/`: the RTL patch and the test patch of release 1.2, the ECO scripts of
-  both levels and the registers that each must change.
+- `eco/`, `scripts/eco/`, `flow/eco.mk`, `flow/eco_checks.mk` and
+  `signoff/aqm_*_eco.toml`: the metal-only ECO that release 1.2 had planned
+  on the databases of 1.1. The sources now carry its RTL changes and the
+  layout is built from them, so neither `make` nor CI runs it. It runs at
+  commit `6dc6887`.
 - `doc/integration.rst`: the integration notes for the chip (outline, pins,
   supplies, clocks, resets, the VDD_SW sequences, scan and the hand-off views).
 - `upf/aqm_top.upf`: the power intent. OpenROAD reads its power domains and
