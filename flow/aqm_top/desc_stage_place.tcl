@@ -4,9 +4,11 @@
 # before they reach the west edge of slices 0 and 1. In the first block run on the 1.2 RTL the
 # global placer pulled a quarter of each stage into the spine corner, up to 124 um east of the
 # channel and below the lowest pin, and the nets from there to the slice pins, 300 um north or
-# south, overflowed global routing in the channel and over the slices (1,191 overflows). So put
-# each first-stage register beside its block pin and each register that drives a slice pin
-# beside that pin, and let detailed placement legalize them in the channel.
+# south, overflowed global routing in the channel and over the slices (1,191 overflows). So take
+# each register of these stages that lies outside the channel back into it, a first-stage
+# register beside its block pin and a register that drives a slice pin beside that pin, and let
+# detailed placement legalize them. Moving every one of them instead left 37 that detailed
+# placement could not fit, since two of these 16.8 um registers fill a row of the channel.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set channel_right [expr { round($::env(TOP_WEST_CHANNEL) * $dbu) }]
@@ -55,16 +57,25 @@ proc desc_stage_driver {net} {
   return ""
 }
 
+# Move a register that does not lie wholly in the channel, and count it
 proc desc_stage_move {inst x y} {
-  lassign [$inst getLocation] old_x old_y
+  global desc_stage_found desc_stage_moved desc_stage_farthest
+  incr desc_stage_found
+  set box [$inst getBBox]
+  if {[$box xMax] <= $::desc_stage_channel_right} {
+    return
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  return [expr { abs($old_x - $x) + abs($old_y - $y) }]
+  incr desc_stage_moved
+  set desc_stage_farthest [expr { max($desc_stage_farthest, abs([$box xMin] - $x) + abs([$box yMin] - $y)) }]
 }
 
 # First stage beside each descriptor pin of groups 0 and 1
-set moved 0
-set farthest 0
+set ::desc_stage_channel_right $channel_right
+set ::desc_stage_found 0
+set ::desc_stage_moved 0
+set ::desc_stage_farthest 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || ![string match {desc[01]_*} [$bterm getName]]} {
     continue
@@ -77,9 +88,7 @@ foreach bterm [$block getBTerms] {
   if {$register eq ""} {
     continue
   }
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set farthest [expr { max($farthest, [desc_stage_move $register $pin_side_x $y]) }]
-  incr moved
+  desc_stage_move $register $pin_side_x [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
 
 # Register that drives each west input pin of slices 0 and 1
@@ -100,13 +109,11 @@ foreach name {u_slice0 u_slice1} {
     }
     set width [[$register getMaster] getWidth]
     set x [expr { min($channel_right, $west) - $slice_side_gap - $width }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set farthest [expr { max($farthest, [desc_stage_move $register $x $y]) }]
-    incr moved
+    desc_stage_move $register $x [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }
 }
-if {$moved < 2 * 2 * 129} {
-  utl::error FLW 861 "only $moved descriptor stage registers found in the west channel, not [expr {2 * 2 * 129}]"
+if {$::desc_stage_found < 2 * 2 * 129} {
+  utl::error FLW 861 "only $::desc_stage_found descriptor stage registers found, not [expr {2 * 2 * 129}]"
 }
-utl::info FLW 860 [format "Descriptor stage registers placed beside their west pins: %d, the farthest moved %.1f um" \
-  $moved [expr { $farthest / double($dbu) }]]
+utl::info FLW 860 [format "Descriptor stage registers outside the west channel placed beside their pins: %d of %d, the farthest moved %.1f um" \
+  $::desc_stage_moved $::desc_stage_found [expr { $::desc_stage_farthest / double($dbu) }]]
