@@ -63,6 +63,7 @@ export SLEW_MARGIN = 10
 export SCAN_OUT_BUFFER = sg13g2_buf_2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/pin_place.tcl
+export SLICE_BLOCK_PINS = $(PROJECT_DIR)/flow/aqm_top/pin_positions.tcl
 # Spread the pins at least five tracks apart, because the placer packs the 129
 # descriptor pins into 100 um of the band edge and the block's 40 um west
 # channel cannot turn that many wires towards them

@@ -64,3 +64,36 @@ if {$placed_count != $signal_count} {
 set_io_pin_constraint -pin_names $west_pins -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east_pins -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_low-$gap_high
+
+# West pins in the order of the block's descriptor pins
+# The block pins stay at their release 1.0 positions (flow/aqm_top/pin_positions.tcl), and the
+# 40 um west channel of the block joins each of them to the same bit at the west edge of slice 0
+# (R0) and of slice 1 (MX). The pin placer's own order crossed 35% of the pairs of nets there in
+# the first block run on the 1.2 RTL, and global routing overflowed in the channel. So place
+# the west pins evenly over the logic band in the order of group 0's block pins. Group 1's pins
+# mirror them about the spine but for 103 of the 8,256 pairs.
+set block_pins {}
+set positions [open $::env(SLICE_BLOCK_PINS)]
+while {[gets $positions line] >= 0} {
+  if {[regexp {^place_pin -pin_name \{desc0_(\S+)\} -layer \S+ -location \{\S+ (\S+)\}} $line -> field y]} {
+    lappend block_pins [list desc_$field $y]
+  }
+}
+close $positions
+if {[llength $block_pins] != [llength $west_pins]} {
+  utl::error FLW 933 "[llength $block_pins] descriptor pins of group 0 in $::env(SLICE_BLOCK_PINS), [llength $west_pins] west pins"
+}
+set track 0.42
+set step [expr {floor(($band_high - $band_low) / ([llength $block_pins] - 1) / $track) * $track}]
+set first [expr {ceil($band_low / $track) * $track}]
+set rank 0
+foreach entry [lsort -real -index 1 $block_pins] {
+  set name [lindex $entry 0]
+  if {$name ni $west_pins} {
+    utl::error FLW 934 "$name of the block's descriptor pins is not a west pin of the slice"
+  }
+  place_pin -pin_name $name -layer Metal3 -location [list 0.360 [format %.3f [expr {$first + $rank * $step}]]] -pin_size {0.720 0.200}
+  incr rank
+}
+utl::info FLW 932 [format "West pins: %d in the order of the block's descriptor pins, %.2f um apart from %.2f um" \
+  $rank $step $first]

@@ -12,7 +12,7 @@ SLICE_RTL_FILES := $(shell sed -n '/^SLICE_RTL = /,/aqm_slice.sv$$/p' flow/aqm_s
 SLICE_SYNTH_INPUTS := $(addprefix rtl/,$(SLICE_RTL_FILES)) flow/aqm_slice/config.mk flow/aqm_slice/aqm_slice_flow.sdc constraints/aqm_slice.sdc
 SLICE_FLOORPLAN_INPUTS := flow/aqm_slice/config.mk flow/aqm_slice/macro_place.tcl flow/aqm_slice/pdn.tcl \
 	flow/common/scan_replace.tcl flow/common/make_tracks.tcl flow/common/fastroute.tcl
-SLICE_PLACE_INPUTS := flow/aqm_slice/config.mk flow/aqm_slice/pin_place.tcl flow/aqm_slice/capture_place.tcl \
+SLICE_PLACE_INPUTS := flow/aqm_slice/config.mk flow/aqm_slice/pin_place.tcl flow/aqm_top/pin_positions.tcl flow/aqm_slice/capture_place.tcl \
 	flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/connect_supplies.tcl \
 	flow/common/spares.tcl flow/common/spare_kinds.tcl
 SLICE_CTS_INPUTS := flow/aqm_slice/config.mk flow/common/post_cts.tcl constraints/aqm_slice.sdc

@@ -65,10 +65,11 @@ proc desc_stage_move {inst x y} {
   if {[$box xMax] <= $::desc_stage_channel_right} {
     return
   }
+  lassign [$inst getLocation] old_x old_y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr desc_stage_moved
-  set desc_stage_farthest [expr { max($desc_stage_farthest, abs([$box xMin] - $x) + abs([$box yMin] - $y)) }]
+  set desc_stage_farthest [expr { max($desc_stage_farthest, abs($old_x - $x) + abs($old_y - $y)) }]
 }
 
 # First stage beside each descriptor pin of groups 0 and 1
