@@ -61,7 +61,6 @@ if {$placed_count != $signal_count} {
   utl::error FLW 931 "Pin sides cover $placed_count of $signal_count signal ports"
 }
 
-set_io_pin_constraint -pin_names $west_pins -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $east_pins -region right:$band_low-$band_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$gap_low-$gap_high
 
