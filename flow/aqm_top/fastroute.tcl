@@ -2,10 +2,13 @@
 
 # Keep less reserve than in the slice, because about 615 nets cross the west
 # spine beside the centre column on about 720 Metal3 and Metal5 tracks, and the
-# 40 um west strip holds the descriptor stages of groups 0 and 1 at 70% density
-set_global_routing_layer_adjustment Metal2 0.15
+# 40 um west strip holds the descriptor stages of groups 0 and 1 at 70% density.
+# Where the west band of slice pins begins, about 52 descriptor nets of a group
+# and the west clock nets climb the strip side by side, and with 15% kept on
+# Metal2 and Metal4 global routing was over by one track in 25 cells there.
+set_global_routing_layer_adjustment Metal2 0.1
 set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.15
 
