@@ -42,6 +42,13 @@ if { $step eq "find" } {
   exit
 }
 
+# Start the incremental global route ahead of every change
+# It routes only the nets that change after it starts, and a net that a new buffer drives is made at
+# once: in Release run 4 a buffer added before the start was left with its output net unrouted.
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Move each listed clock pin
 set moves {}
 set new_leaves {}
@@ -247,10 +254,7 @@ set new_leaves [concat $new_leaves $buffered]
 
 # Reconnect, legalize the new and resized cells alone, and route the touched nets again
 if { [llength $moves] || [llength $resized] || [llength $buffered] } {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
   set touched [dict create]
   foreach move $moves {
     lassign $move iterm net leaf_net
@@ -292,5 +296,7 @@ if { [llength $moves] || [llength $resized] || [llength $buffered] } {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement
   global_connect
+} else {
+  global_route -end_incremental
 }
 write_db $::env(POST_ECO_OUT)
