@@ -198,13 +198,26 @@ if {$mode ne "shift"} {
     }
   }
   puts "flat: [llength $memory_pins] memory input pins"
+  set flow_pins {}
+  foreach pin $memory_pins {
+    if {[string match */u_flow_mem.* [get_full_name $pin]]} {
+      lappend flow_pins $pin
+    }
+  }
   set synchronizers {
     u_core_reset.stage2* {memory pins} memory
+    u_core_reset.stage2* {flow-table pins} flow
     u_apb.u_apb_reset.stage2* {the APB half's request} {u_apb.req_* u_apb.req_toggle*}
     u_apb.u_apb_link_reset.stage2* {the APB half's transfer state and outputs} {u_apb.busy* u_apb.pready* u_apb.closing*}
   }
   foreach {name label ends} $synchronizers {
-    set start [get_cells -quiet $name]
+    # The flow names each flop's tie cell after the flop, so keep the flop alone
+    set start {}
+    foreach cell [get_cells -quiet $name] {
+      if {[string match *df* [get_property $cell ref_name]]} {
+        lappend start $cell
+      }
+    }
     if {[llength $start] != 1} {
       puts "flat: reset synchronizer $name is missing"
       puts "flat: FAIL"
@@ -212,6 +225,8 @@ if {$mode ne "shift"} {
     }
     if {$ends eq "memory"} {
       set to $memory_pins
+    } elseif {$ends eq "flow"} {
+      set to $flow_pins
     } else {
       set to [get_pins -quiet -of_objects [get_cells -quiet $ends] -filter "direction == input"]
     }
@@ -233,8 +248,9 @@ if {$mode ne "shift"} {
       }
     }
   }
-  report_checks -from [get_cells u_core_reset.stage2*] -to $memory_pins -path_delay max -digits 3 >> $report
-  report_checks -from [get_cells u_core_reset.stage2*] -to $memory_pins -path_delay min -digits 3 >> $report
+  set core_stage [get_cells -quiet u_core_reset.stage2*]
+  report_checks -from $core_stage -to $memory_pins -path_delay max -digits 3 >> $report
+  report_checks -from $core_stage -to $memory_pins -path_delay min -digits 3 >> $report
   sta::set_preset_clr_arcs_enabled 0
 }
 
