@@ -62,7 +62,8 @@ Block ports
      - in
      - 1
      - ``pclk``
-     - APB control
+     - APB control; a transfer starts on ``psel``, and ``penable`` is not
+       read
    * - ``paddr``
      - in
      - 16
@@ -347,9 +348,10 @@ or a full verdict; every later one gets a full verdict.
 While ``rst_n`` is asserted, ``verdict_valid``, ``cfg_ack`` and ``slice_ready``
 are 0, from the assertion on. A configuration access that is open when
 ``rst_n`` is asserted is abandoned and never acknowledged. The top asserts
-``rst_n`` just after a ``clk`` edge, so a flow-table write that the memory
-took at that edge is complete, one that it had not taken is dropped, and no
-other entry changes.
+``rst_n`` just after a ``clk`` edge, but the registers that it clears reach
+the flow-table memory's pins in paths of up to two ``clk`` cycles, so a core
+reset can still change a flow-table entry. Rewrite the flow tables after
+every core reset.
 
 Slice ports
 -----------

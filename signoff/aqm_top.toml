@@ -52,6 +52,12 @@ what = "unread_input"
 names = ["paddr[0]", "paddr[1]"]
 reason = "every register is a 32-bit word, so address bits 1:0 are ignored (Gyumri-AQM interface, ports)"
 
+# APB access phase
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "a transfer starts on the registered psel and ends on pready; an APB master always follows the setup phase with the access phase and holds psel, the address and the data until pready, so penable adds nothing to the slave's decision (Gyumri-AQM interface, ports)"
+
 # clock-domain crossings between pclk and clk, all inside the APB slave (specification, Clocking and Resets)
 [[crossing]]
 scheme = "synchroniser"
