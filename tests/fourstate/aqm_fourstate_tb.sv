@@ -142,7 +142,9 @@ module aqm_fourstate_tb;
   // Data outputs are watched with the control outputs, because the stream
   // registers and the APB read register are all reset. Each watch starts just
   // after the third edge of its clock, where the edge-asserted reset of that
-  // domain has taken effect from the unknown start at the latest.
+  // domain has taken effect from the unknown start at the latest. Scan chain
+  // 10 of the netlist holds the pclk registers, so its output is watched with
+  // pclk.
   localparam int RESET_EDGES = 3;
 
   logic watch_clk  = 1'b0;
@@ -156,7 +158,7 @@ module aqm_fourstate_tb;
       if (^verdict_valid[g] === 1'bx) fail($sformatf("verdict%0d_valid is %b", g, verdict_valid[g]));
       if (^verdict_data[g] === 1'bx) fail($sformatf("verdict%0d_data is %h", g, verdict_data[g]));
     end
-    if (^scan_out === 1'bx) fail($sformatf("scan_out is %b", scan_out));
+    if (^scan_out[9:0] === 1'bx) fail($sformatf("scan_out is %b", scan_out));
     if (^regs_cfg_ack === 1'bx) fail($sformatf("cfg_ack into the registers is %b", regs_cfg_ack));
     if (^regs_ready === 1'bx) fail($sformatf("slice_ready into the registers is %b", regs_ready));
   endtask
@@ -165,6 +167,7 @@ module aqm_fourstate_tb;
     if (^pready === 1'bx) fail($sformatf("pready is %b", pready));
     if (^pslverr === 1'bx) fail($sformatf("pslverr is %b", pslverr));
     if (^prdata === 1'bx) fail($sformatf("prdata is %h", prdata));
+    if (scan_out[10] === 1'bx) fail($sformatf("scan_out is %b", scan_out));
   endtask
 
   // open each watch with a check just after its third edge
