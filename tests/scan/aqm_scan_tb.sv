@@ -96,6 +96,7 @@ module aqm_scan_tb;
   bit pattern [CHAINS][CYCLES];
   int errors = 0;
   int checked [CHAINS];
+  int unknown_before_flush [CHAINS];
   bit expected;
 
   initial begin
@@ -117,9 +118,14 @@ module aqm_scan_tb;
     @(negedge clk);
 
     // A bit driven at falling edge t must show at scan_out at falling edge t + LENGTH.
+    // Until the flush reaches the end of a chain, scan_out shows the chain's state
+    // after reset, and the registers that have no reset (the APB half's held
+    // request and response, the reset synchronizers) are unknown there.
     for (int t = 0; t < CYCLES; t++) begin
       for (int c = 0; c < CHAINS; c++) begin
-        if (scan_out[c] !== 1'b0 && scan_out[c] !== 1'b1) begin
+        if (t < chain_length(c) && scan_out[c] !== 1'b0 && scan_out[c] !== 1'b1) begin
+          unknown_before_flush[c]++;
+        end else if (scan_out[c] !== 1'b0 && scan_out[c] !== 1'b1) begin
           errors++;
           if (errors <= MAX_MESSAGES) $display("%0t ERROR chain %0d: scan_out is %b at cycle %0d", $realtime, c, scan_out[c], t);
         end else if (t >= chain_length(c) && t < 3 * chain_length(c)) begin
@@ -138,7 +144,8 @@ module aqm_scan_tb;
 
     // result
     for (int c = 0; c < CHAINS; c++) begin
-      $display("scan: chain %0d, %0d bits compared (flush and random)", c, checked[c]);
+      $display("scan: chain %0d, %0d bits compared (flush and random), %0d unknown before the flush", c, checked[c],
+               unknown_before_flush[c]);
     end
     if (errors == 0) begin
       $display("SCAN PASS");
