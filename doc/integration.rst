@@ -67,40 +67,35 @@ the kit's revision 0.1.4, use the flat timing figures of that revision.
 Changes in release 1.2
 ----------------------
 
-Release 1.2 is a metal-only ECO of release 1.1 that fixes two interface
-faults (F1 and F2 in *Gyumri-AQM release notes*). The figures here are of
-*ECO run 1*, the ECO on the databases of *Release run 3*; the release run of
-1.2 is still to be run. Every cell of both levels keeps its master and
-place, fill included, and the pins, outline, taps and TopMetal2 straps are
-those of 1.1 (sign-off's ``frozen`` check on each ECO database against its
-1.1 start).
+Release 1.2 is in preparation and is built anew from its RTL, since two of
+its mends add registers and change the reset logic. The rest of this page
+gives release 1.1. The layout of the present sources is *Release run 4*,
+which signed off both levels (slice SIGNOFF PASS with 28 checks, and 29
+with ``--release``; block SIGNOFF PASS with 29 checks, and 30 with ``--release``); the figures here are of that run.
 
 .. list-table::
    :header-rows: 1
 
    * - change
      - what it means for you
-   * - The slice's GDS differs in Metal1 to Metal4 and Via1 to Via3 alone;
-       Metal5 and the top metals are as in 1.1
-     - The slice abstract (``aqm_slice.lef``) is the same file as in 1.1.
-       Take the new slice GDS with the block's.
-   * - The block's GDS differs in Metal1 to Metal5 and Via1 to Via4 alone,
-       besides the slices; TopMetal1 and TopMetal2 are as in 1.1
-     - The base layers and the top metals of the chip's copy of the block
-       stay valid; only the lower metal masks change.
-   * - Four spares of slice cluster 00 and four spare inverters of the top
-       are connected (``spare_00_mux2``, ``spare_00_dfrbp``,
-       ``spare_00_a21oi``, ``spare_00_nor2``; ``spare_05_inv``,
-       ``spare_22_inv``, ``spare_06_inv``, ``spare_25_inv``)
-     - The spare maps mark them taken. The flop ``spare_00_dfrbp`` is
-       ``u_cfg.seed_defer`` on the clock leaf ``clknet_leaf_115_clk_regs``,
-       outside the scan chains, so each slice's chains are as long as in
-       1.1.
-   * - Timing views and netlists of both levels
-     - Block setup at the slow corner is +0.301 ns (+0.309 ns in 1.1) and
-       hold at the fast corner +0.076 ns; slice setup +0.272 ns and hold
-       +0.036 ns. Take the new Liberty views, netlists and SPEF of both
-       levels.
+   * - Block pins, outline, supplies and grid
+     - As in 1.1: every block pin stays at its release 1.0 position.
+   * - Both levels are new layouts
+     - Take every view of both levels anew: GDS, abstracts, Liberty,
+       netlists and SPEF. Block setup at the slow corner is +0.349 ns
+       and hold at the fast corner +0.087 ns; slice setup +0.165 ns
+       and hold +0.041 ns.
+   * - The slice's 129 west pins follow the order of the block's
+       descriptor pins
+     - Only a flow that places the slice itself sees it: the slice abstract
+       differs from 1.1's in those pins.
+   * - Each reset asserts and releases on the clock edges of its domain
+     - A reset takes effect two or three clock edges after the pin falls,
+       and must last at least 3 periods of the slower clock (see
+       "Resets").
+   * - ``TIME`` is read only
+     - Software that wrote ``TIME`` must stop relying on it: the write is
+       ignored, and ``time_now`` counts from 0 after a core reset.
    * - The sequencer sends every update to every ready slice that is not
        held, and a ``SEED`` write that meets a generator step is loaded one
        edge later

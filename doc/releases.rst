@@ -71,29 +71,33 @@ it, because the integration notes kept the figures of 1.0.
 Release 1.2 (in preparation)
 ----------------------------
 
-Release 1.2 fixes two faults of releases 1.0 and 1.1, found by a functional
-review of the 1.1 RTL against *Gyumri-AQM interface* (*Gyumri-AQM design
-review*, DR-65 to DR-67), as a metal-only ECO on the signed-off databases of
-1.1:
+Release 1.2 fixes faults of releases 1.0 and 1.1 that a functional review
+and later checks of the RTL found:
 
 - F1. A broadcast register write in the cycle before an update tick dropped
   that flow's PI update. The sequencer now takes the slice's ready and held
-  state alone. The block ECO connects four spare inverters.
+  state alone.
 - F2. A ``SEED`` write that met a generator step handed the raw seed to that
-  descriptor. The load now waits one edge when it meets a step, and
-  ``SEED`` and the generator load together. The slice ECO connects a spare
-  flop, mux, a21oi and nor2.
+  descriptor. The load now waits one edge when it meets a step.
 - The interface gives the edge at which each slice register field is
   sampled for a descriptor in flight (F3), with no design change.
+- F4. A ``TIME`` write left the stored bucket expiries ahead of
+  ``time_now``, and queue protection redirected idle microflows. ``TIME``
+  is now read only.
+- F5. ``presetn`` or ``rst_n`` alone cleared registers of the other reset
+  domain between clock edges. Every reset now asserts and releases on its
+  domain's clock edges, and ``presetn`` leaves the handshake toggles in step.
+- F6. A core reset reaches the flow-table macro's pins between clock edges.
+  The core reset now asserts on a ``clk`` edge, but the cleared registers
+  still reach those pins in paths of up to two cycles, so F6 stays open and
+  software must rewrite the flow tables after a core reset.
 
-The RTL of 1.1 stays in ``rtl/``, and ``make`` still builds the 1.1
-databases; ``eco/rtl.patch`` and ``eco/tests.patch`` make the patched copy
-from which the ECO levels are resynthesized, tested and proved. In *ECO run
-1* both ECO levels read SIGNOFF PASS (slice 31 checks, block 32), and with
-``--release`` (slice 32, block 33), with no cell added, removed, resized or
-moved. The
-release run, from a clean checkout of the release commit, is still to be
-run.
+F1 and F2 were first planned as a metal-only ECO on the databases of 1.1
+(*ECO run 1*, at commit ``6dc6887``). The mends of F5 and F6 add registers
+and change the reset logic, so both levels are laid out anew from the RTL. *Release run 4*
+laid out and signed off the present sources: slice SIGNOFF PASS (28 checks
+with ``--record``, 29 with ``--release``), block SIGNOFF PASS with 29 checks, and 30 with ``--release``. The release
+itself, from a clean checkout of the release commit, is still to be run.
 
 Release 1.1
 -----------

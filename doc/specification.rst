@@ -854,11 +854,14 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB slave. Each passes
 ``aqm_reset_edge_sync`` in its own clock, a two-flop synchronizer that asserts
 as well as releases on clock edges. Every register therefore enters and
-leaves reset just after an edge of its own clock, and logic of another reset
-domain that reads it sees only timed changes. This matters for the memories,
-which no reset clears: their pins change only in timed paths, so a
-flow-table write in flight when a core reset takes effect is performed whole
-or not at all.
+leaves reset just after an edge of its own clock. The paths from the last
+stage through the cleared registers to the APB half and its outputs meet one
+clock period. The paths to the memories' pins do not: through each slice's
+reset tree and the logic behind the cleared registers they take up to two
+``clk`` cycles (flat timing of *Release run 4*, -8.17 ns at the slow corner
+on the flow table), so a core reset can still change a flow-table entry. The
+swept memories are rewritten after the reset, and software must rewrite the
+flow tables.
 
 ``presetn`` clears only the transfer state of the APB half. The request and
 acknowledge toggles of the handshake stay in step across it, so an access

@@ -42,6 +42,8 @@ release 2, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 
 release 2, block   ECO 3        +0.326 (s)  0         +0.092 (s)  0           0 (s)  314,303
 release 3, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 (g)  344,339
 release 3, block   ECO 3        +0.309 (t)  0         +0.076 (t)  0           0 (t)  314,474
+release 4, slice   routed, ECO  +0.165 (u)  0         +0.041 (u)  0           0 (u)  346,002
+release 4, block   ECO 3        +0.349 (u)  0         +0.087 (u)  0           0 (u)  314,548
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -113,3 +115,6 @@ deck.
 (t) From the block's whole sign-off in the release run of 1.1 (``make
 signoff`` of ``a504d16`` from a clean checkout), SIGNOFF PASS with
 ``record``; hold at the fast corner; DRC by the kit's deck.
+
+(u) From the sign-off of each level with ``--record`` in *Release run 4*,
+the layout of the present RTL; hold is at the fast corner.

@@ -19,36 +19,50 @@ routed slice alone is in `runs/aqm_slice_final.png`.
 
 ## Status
 
-Release 1.2 is in preparation. It fixes two interface faults of releases
-1.0 and 1.1 (errata below) by a metal-only ECO on the signed-off databases
-of 1.1, on the spare cells that 1.1 added. The RTL patch, the new tests,
-the ECO scripts and the sign-off configurations of the ECO levels are in
-`eco/`, `scripts/eco/` and `signoff/aqm_*_eco.toml`. In *ECO run 1*, the
-ECO on the databases of *Release run 3*, both ECO levels read SIGNOFF PASS
-(slice 31 checks, block 32), and with `--release` (slice 32, block 33), with `frozen`
-holding the base layers, clock tree, pins and outline and `equiv` proving
-each ECO netlist against the resynthesized patched RTL. The release run of
-1.2 (`make signoff` from a clean checkout of the release commit) is still to
-be run, so the release of record is 1.1.
+Release 1.1 (commit `a504d16`) is the release of record, and the figures
+further down are its own. Release 1.2 is in preparation, and the sources now
+carry its RTL: the mends of errata F1 and F2, which 1.2 had first planned as
+a metal-only ECO on the databases of 1.1, the mends of faults F4 and F5
+below, and a first step for F6, which stays open. These changes add
+registers and change the reset logic, which no metal-only ECO can carry, so
+both levels are laid out anew from the sources. *Release run 4* laid them
+out and signed them off at commit `2382700`, whose databases come from
+`a0faabc` (figures below). The metal-only ECO (`eco/`, `scripts/eco/`,
+`flow/eco.mk`, `flow/eco_checks.mk` and `signoff/aqm_*_eco.toml`) runs at
+commit `6dc6887`; neither `make` nor CI runs it now.
 
 ### Errata of releases 1.0 and 1.1
 
-| id | fault | effect | fix in 1.2 |
+| id | fault | effect | fix in the sources |
 |---|---|---|---|
-| F1 (DR-65) | A broadcast register write in the cycle before an update tick drops that flow's PI update, since the sequencer gated `upd_valid` with a term that waits for every marked broadcast register | a stale PI state and a control step one walk late for that flow (15 of 256 updates lost in the review's case) | the sequencer takes the slice's ready and held state alone; four spare inverters in the block |
-| F2 (DR-66) | A `SEED` write that meets a generator step hands the raw seed to that descriptor | one wrong verdict per `SEED` write in traffic; a seed of 0 gives r = 0 | the load waits one cycle when it meets a step; a spare flop, mux, a21oi and nor2 in the slice |
+| F1 (DR-65) | A broadcast register write in the cycle before an update tick drops that flow's PI update, since the sequencer gated `upd_valid` with a term that waits for every marked broadcast register | a stale PI state and a control step one walk late for that flow (15 of 256 updates lost in the review's case) | the sequencer takes the slice's ready and held state alone |
+| F2 (DR-66) | A `SEED` write that meets a generator step hands the raw seed to that descriptor | one wrong verdict per `SEED` write in traffic; a seed of 0 gives r = 0 | the load waits one cycle when it meets a step |
+| F4 | A `TIME` write leaves every stored bucket expiry up to 2^23 ticks ahead of `time_now` | queue protection redirects idle microflows until the count catches up (all 160 verdicts of the review's case, about 7 s at 1 us ticks) | `TIME` is read only, so `time_now` only moves forward (`aqm_top_tb +test=time_write`) |
+| F5 | `presetn` or `rst_n` alone clears registers of the other reset domain between clock edges | a write performed in part (`ISO_EN` cleared, another register written), or APB outputs that change between `pclk` edges | every reset asserts and releases on its domain's clock edges, `presetn` leaves the handshake toggles in step, and the held request and response have no reset |
+| F6 | A core reset reaches the flow-table macro's pins between clock edges | a flow entry that software never wrote, kept through the reset | open: the core reset, and with it each slice reset, now asserts on a `clk` edge, but the cleared registers reach the flow-table pins in paths of up to two cycles (flat timing of *Release run 4*, -8.17 ns at the slow corner), so software must rewrite the flow tables after a core reset |
 
 The interface also gives, as of 1.2, the edge at which each slice register
-field is sampled for a descriptor in flight (DR-67, no design change).
+field is sampled for a descriptor in flight (DR-67, no design change). The
+two-port memory wrapper again asserts that its users leave the write port
+free in the cycle of a held write.
 
-| figure, *ECO run 1* | slice, 1.1 | slice, ECO | block, 1.1 | block, ECO |
-|---|---|---|---|---|
-| setup WNS, slow / fast | +0.269 / +3.773 ns | +0.272 / +3.772 ns | +0.309 / +2.759 ns | +0.301 / +2.759 ns |
-| hold WNS, slow / fast | +0.183 / +0.036 ns | +0.183 / +0.036 ns | +0.257 / +0.076 ns | +0.257 / +0.076 ns |
-| power | 25.15 mW | 25.16 mW | 133.92 mW | 133.96 mW |
-| spares taken | | 4 of 182 (cluster 00) | | 4 inverters of 245 |
-| cells added, removed, resized, moved | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| nets rerouted (sign-off's count) | | 25 | | 38 |
+| figure, *Release run 4* | slice | block |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release` | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release` |
+| setup WNS, slow / fast | +0.165 / +3.834 ns | +0.349 / +2.866 ns |
+| hold WNS, slow / fast | +0.174 / +0.041 ns | +0.277 / +0.087 ns |
+| power | 25.28 mW | 134.21 mW |
+| IR drop | VDD 0.053%, VSS 0.049% | VSS 0.394%, VDD 0.349%, VDD_SW 0.117% |
+| cells (logic without buffers and ties) | 17,843 | 9,483 |
+| DRC, LVS, antenna | 0, pass, pass | 0, pass (VDD_SW reaches only slices 2 and 3), pass |
+
+In the same run 29 of the 33 steps of `make signoff` passed. The first block
+sign-off failed on the unread `penable`, which is now allowed with its
+reason; `fourstate-netlist` and `scan-top` failed on unknown values before
+the reset or the flush reached them, and pass on the same netlists after
+their benches were corrected; `make flat-timing` fails on F6 and on
+-0.144 ns of setup inside each slice with the kit's cells (listed below).
+The record of *Release run 4* gives the steps.
 
 Release 1.1 is commit `a504d16`. *Release run 3* built it from a clean
 checkout with an empty build folder: `make signoff` passed all 30 steps as
@@ -64,8 +78,9 @@ slew tables, one cell library for the ECO rounds and sign-off, exceptions
 that end on RTL names, and block pins held at their release 1.0 positions
 (see `doc/releases.rst`). Release 1.0 is commit `5377de2`.
 
-Every figure in the tables comes from *Release run 3*, and
-`runs/signoff.csv` holds its figures. Timing and power rest
+Every figure in the tables below comes from *Release run 3*, while
+`runs/signoff.csv` holds the figures of *Release run 4*, which the
+`record` check now compares with. Timing and power rest
 on the platform's cell Liberty, revision 0.1.3, which sign-off reads; flat
 timing also runs with the kit's revision 0.1.4.
 
@@ -146,20 +161,46 @@ timing also runs with the kit's revision 0.1.4.
   beside the ones it routes again (*ECO round 3 trial*). No margin is in the
   flow.
 
-- Release 1.2: the ECO's flop `u_cfg.seed_defer` (spare `spare_00_dfrbp`)
-  is a plain flop outside the scan chains, since the spare flops have no
-  scan input; `make scan-slice` names it. The delivery proof assumes pclk
-  tied to clk and a slice that acknowledges a register write in one or two
-  cycles (proved for the slice); with the interface's 8-cycle bound, a
-  bounded run found a slice still missing `SEED` 159 cycles after reset
-  under APB broadcast writes every 9 to 20 cycles, and whether that can
-  outlast the 512-cycle sweep was not settled (*ECO run 1*).
-- Release 1.2: the block's top-level bench cannot see an update that reaches
-  a slice during its sweep, because the slice ignores it; the formal proof
-  stands for that case.
+- The delivery proof (`make formal-delivery`) assumes pclk tied to clk, a
+  slice that acknowledges a register write in one or two cycles (proved for
+  the slice), and reset synchronizers that start cleared, as after a
+  power-up reset. With the interface's 8-cycle bound, a bounded run found a
+  slice still missing `SEED` 159 cycles after reset under APB broadcast
+  writes every 9 to 20 cycles, and whether that can outlast the 512-cycle
+  sweep was not settled (*ECO run 1*).
+- The block's bench cannot see an update that reaches a slice during its
+  sweep, because the slice ignores it; the formal proof stands for that
+  case. Since `TIME` is read only, the block's bench can no longer reach a
+  wrap of `time_now` (2^24 ticks); the slice bench's wrap case covers the
+  expiry test across the wrap.
+- F5 and F6 cannot be shown by a zero-delay simulation. Sign-off's timing
+  leaves the clear and preset arcs of the registers off, so it times the
+  release of each reset but not the paths that an edge-asserted reset takes
+  through the cleared registers. `make flat-timing` times them with the
+  arcs on, and `flat-reset-arcs-bad` shows that with the arcs off no such
+  path is found. In *Release run 4* the APB paths meet a period (+7.145 ns
+  setup to `pslverr`, +1.277 ns hold, slow corner), so F5 is mended, while
+  the paths to the memories miss by up to 9.72 ns (8.17 ns on the flow
+  table), so `make flat-timing` fails and F6 stays open. A mend that holds
+  the slice's memory enables low from the edge at which the reset reaches
+  the slice, one cycle before the slice's own registers are cleared, needs
+  a change of the slice RTL and another layout of both levels.
+- The block's mutant sample of *Release run 4* left two survivors, within
+  the limits (28 of 30, and 19 of 20 control mutants): bit 22 of a group 3
+  counter stuck at 0, which no bench run counts far enough to see, and an
+  inverted `desc_rd_en` in the scrubber issue of slice 0, which the slice's
+  own sample catches. Neither has a better block test yet.
+- `make scan-top` counts, and does not fail, an unknown `scan_out` before
+  the flush pattern reaches the end of its chain, since chains 8 to 10 hold
+  registers without a reset (20, 13 and 47 such bits in *Release run 4*).
+  Every bit from then on is compared.
+- The slice's west pins follow the order of the block's descriptor pins
+  since *Release run 4*, so the slice abstract differs from 1.1's in those
+  129 pins; the block pins are those of 1.0.
 
 `signoff/pending` is empty. The records of *Release run 1*, *Release run 2*,
-*Release run 3* and *ECO run 1* give the steps, their times and the causes.
+*Release run 3*, *ECO run 1* and *Release run 4* give the steps, their times
+and the causes.
 
 ## Tools
 
