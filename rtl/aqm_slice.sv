@@ -33,6 +33,24 @@ module aqm_slice
   assign scan_out    = '0;
   assign unused_scan = ^{scan_mode, scan_in};
 
+  // Reset on a clock edge
+  // rst_n falls between clk edges, and the clearing it starts spreads across the slice for more than a
+  // cycle, so on its own it would change the flow table's pins inside the macro's setup window. The
+  // flow table is the one memory kept across a reset. rst_sampled_n takes rst_n at the next clk edge,
+  // the flow table's enable is held low from that edge, and the slice registers are cleared only once
+  // rst_sampled_n is low as well, so no clearing reaches the macro while its enable can be high. A
+  // write that the macro took before that edge is whole; one it did not take is never performed.
+  // Release is not delayed: rst_n releases the registers at once, and the enable follows at the first
+  // edge after, before which no access can be asked for.
+  logic rst_sampled_n;
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_sampled_n <= rst_n;
+  end
+
+  assign slice_rst_n = rst_n | rst_sampled_n;
+
   // slice registers and sweep
   // Each unit that owns a write port muxes the sweep into it.
   logic [15:0]         alpha;
@@ -119,7 +137,7 @@ module aqm_slice
 
   aqm_slice_cfg u_cfg (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .cfg_req        (cfg_req),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
@@ -163,7 +181,7 @@ module aqm_slice
 
   aqm_enq_intake u_enq_intake (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (slice_rst_n),
     .desc_valid  (desc_valid),
     .desc_data   (desc_data),
     .desc_overrun(desc_overrun),
@@ -176,7 +194,7 @@ module aqm_slice
 
   aqm_deq_intake u_deq_intake (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (slice_rst_n),
     .report_valid    (report_valid),
     .report_data     (report_data),
     .report_overrun  (report_overrun),
@@ -196,7 +214,7 @@ module aqm_slice
 
   aqm_pi_ctrl u_pi_ctrl (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .scan_en        (scan_en),
     .slice_ready    (slice_ready),
     .upd_valid      (upd_valid),
@@ -226,7 +244,7 @@ module aqm_slice
 
   aqm_decision u_decision (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_rst_n),
     .slice_ready      (slice_ready),
     .coupling_shift   (coupling_shift),
     .charge_shift     (charge_shift),
@@ -267,7 +285,7 @@ module aqm_slice
 
   aqm_qprot u_qprot (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (slice_rst_n),
     .time_now        (time_now),
     .sweep_active    (sweep_active),
     .sweep_index     (sweep_index),
@@ -291,8 +309,8 @@ module aqm_slice
 
   aqm_sram_1p_256x64 u_flow_mem (
     .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (flow_mem_en),
+    .rst_n  (slice_rst_n),
+    .en     (flow_mem_en && rst_sampled_n),
     .write  (flow_mem_write),
     .addr   (flow_mem_addr),
     .wr_data(flow_mem_wdata),
@@ -302,7 +320,7 @@ module aqm_slice
 
   aqm_sram_2p_256x32 u_pi_mem (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (slice_rst_n),
     .rd_en  (pi_rd_en),
     .rd_addr(pi_rd_addr),
     .rd_data(pi_rd_data),
@@ -315,7 +333,7 @@ module aqm_slice
 
   aqm_sram_2p_256x32 u_sojourn_mem (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (slice_rst_n),
     .rd_en  (sojourn_rd_en),
     .rd_addr(sojourn_rd_addr),
     .rd_data(sojourn_rd_data),
@@ -328,7 +346,7 @@ module aqm_slice
 
   aqm_sram_2p_512x32 u_bucket_mem (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (slice_rst_n),
     .rd_en  (bucket_rd_en),
     .rd_addr(bucket_rd_addr),
     .rd_data(bucket_rd_data),

@@ -46,7 +46,7 @@ step top-signoff signoff run signoff/aqm_top.toml -j "$jobs" --out build/signoff
 for target in slice-check slice-check-bad top-check \
     fourstate fourstate-bad fourstate-netlist scan-slice scan-slice-bad scan-slice-stray-bad scan-slice-taken scan-top spare-map spare-map-bad spare-map-taken-bad upf-check upf-check-place upf-check-final upf-check-final-bad \
     layout-tm2 layout-tm2-bad layout-vddsw layout-vddsw-bad \
-    flat-timing flat-timing-run-bad flat-reset-arcs-bad clock-tree clock-tree-bad ir-sum ir-sum-bad; do
+    flat-timing flat-timing-run-bad flat-reset-arcs-bad flat-reset-gate-bad clock-tree clock-tree-bad ir-sum ir-sum-bad; do
   step "$target" make --no-print-directory "$target"
 done
 

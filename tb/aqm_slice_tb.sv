@@ -109,6 +109,10 @@ module aqm_slice_tb;
 
   // reset and ready
   int reset_release;
+  logic reset_sampled = 1'b0;
+  logic held_verdict;
+  logic held_ack;
+  logic held_ready;
   int ready_cycle;
   bit ready_value;
 
@@ -316,7 +320,7 @@ module aqm_slice_tb;
     end
   endtask
 
-  // check the outputs that an asserted reset clears at once
+  // check the outputs that an asserted reset clears from the first clk edge that samples it
   task automatic check_reset();
     if (verdict_valid || cfg_ack || slice_ready) begin
       fail($sformatf("rst_n low but verdict_valid %0d, cfg_ack %0d, slice_ready %0d",
@@ -452,9 +456,9 @@ module aqm_slice_tb;
     // period after it falls, before the next clock edge can clear them.
     apply(0);
     #(period_ns / 4.0);
-    check_reset();
     forever begin
       @(posedge clk);
+      reset_sampled = !rst_n;
       cycle++;
       @(negedge clk);
       observe(cycle);
@@ -462,7 +466,17 @@ module aqm_slice_tb;
         finish();
       end
       apply(cycle + 1);
-      if (!rst_n) begin
+      if (!rst_n && !reset_sampled) begin
+        // rst_n has fallen and no edge has sampled it yet: the registers hold
+        held_verdict = verdict_valid;
+        held_ack     = cfg_ack;
+        held_ready   = slice_ready;
+        #(period_ns / 4.0);
+        if (verdict_valid !== held_verdict || cfg_ack !== held_ack || slice_ready !== held_ready) begin
+          fail($sformatf("rst_n low and not yet sampled, but the outputs changed to verdict_valid %0d, cfg_ack %0d, slice_ready %0d",
+                         verdict_valid, cfg_ack, slice_ready));
+        end
+      end else if (!rst_n) begin
         #(period_ns / 4.0);
         check_reset();
       end

@@ -12,3 +12,15 @@ source constraints/aqm_top_core.sdc
 # die and which no mode asks for. The bound ends on the clocks, because the flow replaces the flops after it reads
 # these constraints.
 set_max_delay 20.0 -from [get_ports scan_en] -to [all_clocks]
+
+# Slice reset assertion
+# A core reset, or a slice's hold bit, clears that slice's synchronizer between edges, and the slice's rst_n must
+# then reach the slice's reset gate (rst_sampled_n) before the next clk edge: see the slice's "Reset on a clock
+# edge". The flow leaves the clear arcs off, so it sees this path only in two parts, as the release path into each
+# synchronizer's clear pin and as the synchronizer's output into the slice. Bound both parts well inside one period,
+# so that the whole assertion path, which flat timing checks with the arcs on, keeps its margin. These bounds only
+# tighten paths that the sign-off constraints time already; sign-off reads constraints/ alone.
+set slice_reset_clears [get_pins {g_slice_reset[*].u_reset.stage*/RESET_B}]
+set slice_reset_pins [get_pins -quiet {u_slice*/rst_n}]
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $slice_reset_clears
+set_max_delay 2.5 -ignore_clock_latency -from [get_cells {g_slice_reset[*].u_reset.stage2*}] -to $slice_reset_pins

@@ -177,80 +177,187 @@ foreach slice $slices {
 # Reset assertion
 # Every reset asserts just after an edge of its synchronizer's clock, so the paths from the last stage
 # through the asynchronous pins of the registers it clears are timed like any other path. They matter
-# where they reach what that reset does not clear: the memories' pins, and registers of another reset
-# domain. The analysis turns on the clear and preset arcs, which it leaves off by default, for these
-# paths alone. In shift mode the synchronizers are bypassed and the reset ports are bounded instead.
+# where they reach what that reset does not clear: the flow table, which each slice keeps across a
+# reset, and registers of another reset domain. The analysis turns on the clear and preset arcs, which
+# it leaves off by default, for these paths alone. In shift mode the synchronizers are bypassed and the
+# reset ports are bounded instead.
+#
+# Each slice takes its rst_n on a clk edge into rst_sampled_n, holds the flow table's enable low from
+# that edge, and clears its registers only once rst_sampled_n is low too. The flow table is judged in
+# the two states that this leaves:
+#   - rst_sampled_n must take the falling rst_n at the first clk edge after it (setup and hold);
+#   - with rst_sampled_n held at 1, as up to that edge, no path from the core reset may reach a clear
+#     pin inside a slice, and what the core reset does reach at the flow table's pins through the
+#     top's registers must meet that edge;
+#   - with rst_sampled_n held at 0, as from that edge until release, the flow table's enable, write
+#     and read pins must be constant.
+# The swept memories are reported and not judged: the sweep rewrites every entry after each reset.
 set reset_assertion {max "" min ""}
+proc keep_worst {side slack} {
+  global reset_assertion
+  if {[dict get $reset_assertion $side] eq "" || $slack < [dict get $reset_assertion $side]} {
+    dict set reset_assertion $side [format %.3f $slack]
+  }
+}
+proc flat_fail {message} {
+  puts "flat: $message"
+  puts "flat: FAIL"
+  exit 1
+}
+# The flow names each flop's tie cell after the flop, so keep the flop alone
+proc one_flop {name} {
+  set found {}
+  foreach cell [get_cells -quiet $name] {
+    if {[string match *df* [get_property $cell ref_name]]} {
+      lappend found $cell
+    }
+  }
+  if {[llength $found] != 1} {
+    flat_fail "register $name is missing"
+  }
+  return [lindex $found 0]
+}
+proc worst_path {side from to label} {
+  set path_ends [find_timing_paths -from $from -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $path_ends]} {
+    flat_fail "no [dict get {max setup min hold} $side] path from [get_full_name $from] to $label"
+  }
+  set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+  puts [format "flat: reset assertion from %s to %s, %s slack %.3f ns at %s" [get_full_name $from] $label \
+    [dict get {max setup min hold} $side] $slack [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
+  return $slack
+}
 if {$mode ne "shift"} {
+  set gate_case on
+  if {[info exists ::env(FLAT_RESET_GATE)] && $::env(FLAT_RESET_GATE) eq "off"} {
+    puts "flat: bad input: the slice reset gate is not held at its states"
+    set gate_case off
+  }
   if {![info exists ::env(FLAT_RESET_ARCS)] || $::env(FLAT_RESET_ARCS) ne "off"} {
     sta::set_preset_clr_arcs_enabled 1
   }
+  set core_stage [one_flop u_core_reset.stage2*]
   set memory_pins {}
+  set flow_pins {}
+  set flow_enables {}
+  set gate_pins {}
+  set gate_outputs {}
+  set clear_pins {}
   foreach slice $slices {
+    set gate [one_flop $slice/rst_sampled_n*]
+    lappend gate_pins [get_pins [get_full_name $gate]/D]
+    lappend gate_outputs [get_pins [get_full_name $gate]/Q]
     foreach memory [get_cells -quiet $slice/*] {
-      if {[string match RM_IHPSG13_* [get_property $memory ref_name]]} {
-        foreach pin [get_pins -quiet -of_objects $memory -filter "direction == input"] {
-          if {![string match *CLK [get_full_name $pin]]} {
-            lappend memory_pins $pin
+      if {![string match RM_IHPSG13_* [get_property $memory ref_name]]} {
+        continue
+      }
+      foreach pin [get_pins -quiet -of_objects $memory -filter "direction == input"] {
+        if {[string match *CLK [get_full_name $pin]]} {
+          continue
+        }
+        if {[string match */u_flow_mem.* [get_full_name $pin]]} {
+          lappend flow_pins $pin
+          if {[regexp {/A_(MEN|WEN|REN)$} [get_full_name $pin]]} {
+            lappend flow_enables $pin
           }
+        } else {
+          lappend memory_pins $pin
         }
       }
     }
-  }
-  puts "flat: [llength $memory_pins] memory input pins"
-  set flow_pins {}
-  foreach pin $memory_pins {
-    if {[string match */u_flow_mem.* [get_full_name $pin]]} {
-      lappend flow_pins $pin
+    foreach pin [get_pins -quiet $slice/*/RESET_B] {
+      lappend clear_pins $pin
     }
   }
+  puts "flat: [llength $flow_pins] flow-table pins ([llength $flow_enables] enables), [llength $memory_pins] swept memory pins, [llength $clear_pins] slice clear pins"
+  if {[llength $flow_enables] != 12 || [llength $clear_pins] == 0} {
+    flat_fail "the flow tables' enables or the slices' clear pins are not all found"
+  }
+
+  # The gate flops take the falling rst_n at the first edge
+  foreach side {max min} {
+    set path_ends [find_timing_paths -to $gate_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      flat_fail "no [dict get {max setup min hold} $side] path to the slice reset gates"
+    }
+    set path_end [lindex $path_ends 0]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    puts [format "flat: slice reset gate, %s slack %.3f ns from %s at %s" [dict get {max setup min hold} $side] $slack \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    keep_worst $side $slack
+    report_checks -to $gate_pins -path_delay $side -digits 3 >> $report
+  }
+
+  # Up to the gate edge: the slices are not cleared, and what reaches the flow table meets the edge.
+  # With the gates free, the core reset must reach the clear pins, or the arcs are not on.
+  if {![llength [find_timing_paths -from $core_stage -to $clear_pins -path_delay max -group_path_count 1]]} {
+    flat_fail "no path from the core reset to a slice clear pin with the slice reset gates free"
+  }
+  if {$gate_case eq "on"} {
+    set_case_analysis 1 $gate_outputs
+  }
+  set leaks [find_timing_paths -from $core_stage -to $clear_pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $leaks]} {
+    report_checks -from $core_stage -to $clear_pins -path_delay max -digits 3 >> $report
+    flat_fail "the core reset reaches [get_full_name [get_property [lindex $leaks 0] endpoint]] while the slice reset gate is high"
+  }
+  puts "flat: no path from the core reset to a slice clear pin while the slice reset gates are high"
+  foreach side {max min} {
+    set path_ends [find_timing_paths -from $core_stage -to $flow_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      puts "flat: reset assertion to the flow-table pins before the gate edge: no [dict get {max setup min hold} $side] path"
+      continue
+    }
+    set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+    puts [format "flat: reset assertion to the flow-table pins before the gate edge, %s slack %.3f ns at %s" \
+      [dict get {max setup min hold} $side] $slack [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
+    keep_worst $side $slack
+    report_checks -from $core_stage -to $flow_pins -path_delay $side -digits 3 >> $report
+  }
+
+  # From the gate edge until release: the flow table's enables are constant
+  if {$gate_case eq "on"} {
+    unset_case_analysis $gate_outputs
+    set_case_analysis 0 $gate_outputs
+  }
+  foreach side {max min} {
+    set path_ends [find_timing_paths -to $flow_enables -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends]} {
+      report_checks -to $flow_enables -path_delay $side -digits 3 >> $report
+      flat_fail "[get_full_name [get_property [lindex $path_ends 0] endpoint]] is timed while the slice reset gate is low"
+    }
+  }
+  puts "flat: the flow tables' enable, write and read pins are constant while the slice reset gates are low"
+  if {$gate_case eq "on"} {
+    unset_case_analysis $gate_outputs
+  }
+
+  # The other synchronizers into registers of another reset domain
   set synchronizers {
-    u_core_reset.stage2* {memory pins} memory
-    u_core_reset.stage2* {flow-table pins} flow
     u_apb.u_apb_reset.stage2* {the APB half's request} {u_apb.req_* u_apb.req_toggle*}
     u_apb.u_apb_link_reset.stage2* {the APB half's transfer state and outputs} {u_apb.busy* u_apb.pready* u_apb.closing*}
   }
   foreach {name label ends} $synchronizers {
-    # The flow names each flop's tie cell after the flop, so keep the flop alone
-    set start {}
-    foreach cell [get_cells -quiet $name] {
-      if {[string match *df* [get_property $cell ref_name]]} {
-        lappend start $cell
-      }
-    }
-    if {[llength $start] != 1} {
-      puts "flat: reset synchronizer $name is missing"
-      puts "flat: FAIL"
-      exit 1
-    }
-    if {$ends eq "memory"} {
-      set to $memory_pins
-    } elseif {$ends eq "flow"} {
-      set to $flow_pins
-    } else {
-      set to [get_pins -quiet -of_objects [get_cells -quiet $ends] -filter "direction == input"]
-    }
+    set start [one_flop $name]
+    set to [get_pins -quiet -of_objects [get_cells -quiet $ends] -filter "direction == input"]
     if {[string match *outputs $label]} {
       set to [concat $to [get_ports {pslverr prdata[*]}]]
     }
     foreach side {max min} {
-      set path_ends [find_timing_paths -from $start -to $to -path_delay $side -group_path_count 1 -endpoint_path_count 1]
-      if {![llength $path_ends]} {
-        puts "flat: no [dict get {max setup min hold} $side] path from [get_full_name $start] to $label"
-        puts "flat: FAIL"
-        exit 1
-      }
-      set slack [sta::time_sta_ui [[lindex $path_ends 0] slack]]
-      puts [format "flat: reset assertion from %s to %s, %s slack %.3f ns at %s" [get_full_name $start] $label \
-        [dict get {max setup min hold} $side] $slack [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
-      if {[dict get $reset_assertion $side] eq "" || $slack < [dict get $reset_assertion $side]} {
-        dict set reset_assertion $side [format %.3f $slack]
-      }
+      keep_worst $side [worst_path $side $start $to $label]
     }
   }
-  set core_stage [get_cells -quiet u_core_reset.stage2*]
-  report_checks -from $core_stage -to $memory_pins -path_delay max -digits 3 >> $report
-  report_checks -from $core_stage -to $memory_pins -path_delay min -digits 3 >> $report
+
+  # Swept memories, reported only
+  foreach side {max min} {
+    set path_ends [find_timing_paths -from $core_stage -to $memory_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends]} {
+      puts [format "flat: reset assertion to the swept memories, %s slack %.3f ns at %s (not judged: swept after the reset)" \
+        [dict get {max setup min hold} $side] [sta::time_sta_ui [[lindex $path_ends 0] slack]] \
+        [get_full_name [get_property [lindex $path_ends 0] endpoint]]]
+    }
+    report_checks -from $core_stage -to $memory_pins -path_delay $side -digits 3 >> $report
+  }
   sta::set_preset_clr_arcs_enabled 0
 }
 
