@@ -79,10 +79,14 @@ First review
        replays the failed access after the reset, and the next access ends at
        once with stale data.
      - high
-     - Each reset is synchronized into the other domain, both halves of the
-       handshake are held in reset while either reset is asserted, and
-       accesses end with ``pslverr`` until both halves are out of reset. Each
-       reset lasts at least 3 ``pclk`` periods.
+     - Each reset asserts and releases on its own domain's clock edges.
+       ``presetn`` clears only the APB half's transfer state and leaves the
+       request and acknowledge toggles in step, so an access passed to the
+       core completes there once and is never replayed. The core reset clears
+       the core half and reaches the APB half's toggle, acknowledge and
+       response registers through a synchronizer in ``pclk``, so accesses end
+       with ``pslverr`` until both halves are out of reset. Each reset lasts
+       at least 3 periods of the slower clock.
      - ``aqm_top_tb +test=reset_core``, ``+test=reset_apb`` and
        ``+test=reset_both``, which assert the resets for 3 ``pclk`` periods at
        every ``clk`` offset across a transfer, in traffic, and check that no

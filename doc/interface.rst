@@ -345,13 +345,15 @@ While it runs:
 sampled within 8 cycles of that edge, before or after, can get either a plain
 or a full verdict; every later one gets a full verdict.
 
-While ``rst_n`` is asserted, ``verdict_valid``, ``cfg_ack`` and ``slice_ready``
-are 0, from the assertion on. A configuration access that is open when
-``rst_n`` is asserted is abandoned and never acknowledged. The top asserts
-``rst_n`` just after a ``clk`` edge, but the registers that it clears reach
-the flow-table memory's pins in paths of up to two ``clk`` cycles, so a core
-reset can still change a flow-table entry. Rewrite the flow tables after
-every core reset.
+The slice takes ``rst_n`` at the first ``clk`` edge after it falls and
+clears its registers just after that edge. Until then it runs on. While
+``rst_n`` is asserted, ``verdict_valid``, ``cfg_ack`` and ``slice_ready`` are
+0 from that edge on. A configuration access that is open when the slice
+takes the reset is abandoned and never acknowledged. The flow table's enable
+is held low from the same edge until the first edge after release, so a
+flow-table write is either completed whole at or before that edge or never
+performed, and a reset changes no other flow-table entry. ``rst_n`` releases
+the registers at once, with no added cycle.
 
 Slice ports
 -----------

@@ -232,8 +232,9 @@ state, sojourn and bucket memories to defined values, which takes 512 cycles.
 During the sweep descriptors get a plain verdict at the fixed latency and
 reports are ignored. The values and the rest of this behaviour are given in
 *Gyumri-AQM interface*, section "Slice reset and sweep". The flow table keeps
-its contents, and you must write every flow's entry before the group carries
-traffic.
+its contents across a reset, and no reset changes an entry (*Resets*). Write
+every flow's entry before the group carries traffic, and again after the
+slice's supply returns.
 
 Top
 ---
@@ -856,12 +857,24 @@ Resets
 as well as releases on clock edges. Every register therefore enters and
 leaves reset just after an edge of its own clock. The paths from the last
 stage through the cleared registers to the APB half and its outputs meet one
-clock period. The paths to the memories' pins do not: through each slice's
-reset tree and the logic behind the cleared registers they take up to two
-``clk`` cycles (flat timing of *Release run 4*, -8.17 ns at the slow corner
-on the flow table), so a core reset can still change a flow-table entry. The
-swept memories are rewritten after the reset, and software must rewrite the
-flow tables.
+clock period.
+
+A slice's reset tree is too large for that: the clearing that it carries
+reaches the memories' pins up to two ``clk`` cycles after the edge. The
+swept memories are rewritten after every reset, but the flow table is kept.
+Each slice therefore takes its ``rst_n`` into a flop, ``rst_sampled_n``, at
+the first ``clk`` edge after it falls. From that edge the flow table's
+enable, and with it its write and read, is held low, and the slice's
+registers are cleared by ``rst_n`` or ``rst_sampled_n``, whichever is later,
+so their clearing starts only after the enable is already low. A write that
+the flow table took at or before that edge is complete; one that it did not
+take is never performed. Release is not delayed: ``rst_n`` releases the
+registers at once, and ``rst_sampled_n`` lets the enable follow at the next
+edge, before which no access can be asked for. The path from the core reset
+synchronizer through the slice's synchronizer to ``rst_sampled_n`` is timed
+with the clear arcs on, and so is whatever the core reset reaches at the
+flow table's pins through the top's registers in that cycle (``make
+flat-timing``).
 
 ``presetn`` clears only the transfer state of the APB half. The request and
 acknowledge toggles of the handshake stay in step across it, so an access
@@ -1082,7 +1095,8 @@ also take ``+seed=N``.
      - full-rate descriptors and reports on all 256 flows, with PI updates
    * - ``aqm_slice_tb +test=reset``
      - sweep from unknown memory contents, resets in traffic and during the
-       sweep, an access in the first cycle after each reset. It is also run
+       sweep, an access in the first cycle after each reset; outputs hold
+       until a ``clk`` edge samples ``rst_n`` and are 0 from it. It is also run
        with ``+verilator+rand+reset+2`` (random start) and
        ``+verilator+rand+reset+1`` (all ones)
    * - ``aqm_slice_tb +test=sojourn``
@@ -1188,9 +1202,11 @@ takes each synchronizer's pair of flops out of its chain and puts it back
 after the scan flop nearest to its new place, and removes any placement
 buffer between the pair and its reset gate.
 
-The layout of *Release run 4* carries four later changes to ``rtl/``. The
+The layout of *Release run 5* carries five later changes to ``rtl/``. The
 mends of errata F1 and F2 of releases 1.0 and 1.1, which release 1.2 had
 planned as a metal-only ECO, are now in the RTL. ``TIME`` is read only
-(*Bucket expiry*), every reset asserts on the clock edges of its domain
-(*Resets*), and the two-port wrapper again asserts that its users leave the
-write port free in the cycle of a held write. The outline and the pins stand.
+(*Bucket expiry*), every reset asserts on the clock edges of its domain, each
+slice takes its reset on a ``clk`` edge and holds the flow table's enable low
+before its registers are cleared (*Resets*), and the two-port wrapper again
+asserts that its users leave the write port free in the cycle of a held
+write. The outline and the pins stand.
