@@ -16,17 +16,14 @@ set_max_delay 20.0 -from [get_ports scan_en] -to [all_clocks]
 # Slice reset assertion
 # A core reset, or a slice's hold bit, clears that slice's synchronizer between edges, and the slice's rst_n must
 # then reach the slice's reset gate (rst_sampled_n) before the next clk edge: see the slice's "Reset on a clock
-# edge". The flow leaves the clear arcs off, so it sees this path only in two parts, as the release path into each
-# synchronizer's clear pin and as the synchronizer's output into the slice. Bound both parts well inside one period,
-# so that the whole assertion path, which flat timing checks with the arcs on, keeps its margin. These bounds only
-# tighten paths that the sign-off constraints time already; sign-off reads constraints/ alone.
-# The patterns leave out the generate index, whose brackets the database keeps escaped.
-set slice_reset_clears [get_pins -quiet {g_slice_reset*.u_reset.stage*/RESET_B}]
-set slice_reset_stages [get_cells -quiet {g_slice_reset*.u_reset.stage2*}]
+# edge". The flow leaves the clear arcs off, so it sees the last part of this path only as the synchronizer's
+# release into the slice. Bound that part well inside the period, so that the whole assertion path, which flat
+# timing checks with the arcs on, keeps its margin. The bound only tightens paths that the sign-off constraints
+# time already; sign-off reads constraints/ alone. The part into the synchronizers' clear pins is not bounded here:
+# the flow writes the constraints out at each stage with the generate index of those pins unescaped, and the next
+# stage would not find them.
 set slice_reset_pins [get_pins -quiet {u_slice*/rst_n}]
-if {[llength $slice_reset_clears] != 8 || [llength $slice_reset_stages] != 4 || [llength $slice_reset_pins] != 4} {
-  error "aqm_top_flow.sdc: found [llength $slice_reset_clears] of 8 slice synchronizer clear pins,\
-    [llength $slice_reset_stages] of 4 last stages and [llength $slice_reset_pins] of 4 slice reset pins"
+if {[llength $slice_reset_pins] != 4} {
+  error "aqm_top_flow.sdc: found [llength $slice_reset_pins] of 4 slice reset pins"
 }
-set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $slice_reset_clears
-set_max_delay 2.5 -ignore_clock_latency -from $slice_reset_stages -to $slice_reset_pins
+set_max_delay 2.5 -ignore_clock_latency -from [get_clocks clk] -to $slice_reset_pins
