@@ -65,5 +65,31 @@ if {$::env(TOP_CLOCK_TRUNK)} {
   source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 }
 
-# Timing repair as on the slice
-source $::env(COMMON_FLOW_DIR)/post_cts.tcl
+# Timing repair, as on the slice (flow/common/post_cts.tcl), with one bound more
+# Read the constraints again so that the port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+
+# Slice reset assertion, first part
+# The path from the core reset synchronizer, or a slice's hold bit, into each slice synchronizer's clear pins is
+# part of the slice reset assertion path (see aqm_top_flow.sdc). Bound it for this repair, where the live netlist
+# finds the pins. The stages write their constraints out with the generate index of these pins unescaped, so a later
+# stage would not find them: the bound is taken off again before the stage writes them. The recovery check is the
+# same path on the rising edge, and the falling edge takes the same cells.
+set slice_reset_clears [get_pins -quiet {g_slice_reset*.u_reset.stage*/RESET_B}]
+if {[llength $slice_reset_clears] != 8} {
+  utl::error FLW 974 "Found [llength $slice_reset_clears] of 8 clear pins of the slice reset synchronizers"
+}
+set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $slice_reset_clears
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+report_checks -to $slice_reset_clears -path_delay max -format end
+reset_path -from [get_clocks clk] -to $slice_reset_clears
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
