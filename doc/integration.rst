@@ -93,6 +93,11 @@ with ``--release``; block SIGNOFF PASS with 29 checks, and 30 with ``--release``
      - A reset takes effect two or three clock edges after the pin falls,
        and must last at least 3 periods of the slower clock (see
        "Resets").
+   * - Each slice takes its reset on a ``clk`` edge and holds its flow
+       table's enable low before its registers are cleared
+     - Nothing changes at the block's pins. A reset keeps every flow-table
+       entry, so software need not rewrite the flow tables after
+       a core reset, only after VDD_SW returns.
    * - ``TIME`` is read only
      - Software that wrote ``TIME`` must stop relying on it: the write is
        ignored, and ``time_now`` counts from 0 after a core reset.

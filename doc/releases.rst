@@ -87,10 +87,11 @@ and later checks of the RTL found:
 - F5. ``presetn`` or ``rst_n`` alone cleared registers of the other reset
   domain between clock edges. Every reset now asserts and releases on its
   domain's clock edges, and ``presetn`` leaves the handshake toggles in step.
-- F6. A core reset reaches the flow-table macro's pins between clock edges.
-  The core reset now asserts on a ``clk`` edge, but the cleared registers
-  still reach those pins in paths of up to two cycles, so F6 stays open and
-  software must rewrite the flow tables after a core reset.
+- F6. A core reset reached the flow-table macro's pins between clock
+  edges, so a write in flight could change another entry that the reset
+  kept. Each slice now takes its reset on a ``clk`` edge, holds the flow
+  table's enable low from that edge, and clears its registers only after
+  it, so a flow-table write is performed whole or not at all.
 
 F1 and F2 were first planned as a metal-only ECO on the databases of 1.1
 (*ECO run 1*, at commit ``6dc6887``). The mends of F5 and F6 add registers

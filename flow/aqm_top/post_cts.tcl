@@ -86,7 +86,7 @@ set_max_delay 3.0 -ignore_clock_latency -from [get_clocks clk] -to $slice_reset_
 # Repair setup and hold, then legalize
 repair_timing_helper
 report_checks -to $slice_reset_clears -path_delay max -format end
-reset_path -from [get_clocks clk] -to $slice_reset_clears
+unset_path_exceptions -from [get_clocks clk] -to $slice_reset_clears
 detailed_placement
 check_placement -verbose
 global_connect
