@@ -40,20 +40,20 @@ flat-reset-arcs-bad:
 	  FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_WORK=$(OWN_WORK)/flat_reset_bad $(FLAT_TIMING) \
 	  > $(OWN_WORK)/flat_reset_bad.log 2>&1 || status=$$?; \
 	cat $(OWN_WORK)/flat_reset_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^flat: func slow platform: no path from the core reset to a slice clear pin with the slice reset gates free" $(OWN_WORK)/flat_reset_bad.log; then \
+	if [ $$status -ne 0 ] && grep -q "^flat: func slow platform: no path from the core reset through a slice clear pin with the slice reset gates free" $(OWN_WORK)/flat_reset_bad.log; then \
 	  echo "PASS: flat timing found no reset assertion path into the slices with the clear arcs off"; \
 	else \
 	  echo "FAIL: flat timing did not miss the reset assertion paths with the clear arcs off"; exit 1; \
 	fi
 
-# With the slice reset gates left free, the core reset reaches the slices' clear pins and the check must fail
+# With the slice reset gates left free, the core reset passes the slices' clear pins and the check must fail
 flat-reset-gate-bad:
 	mkdir -p $(OWN_WORK)
 	status=0; FLAT_RESET_GATE=off FLAT_MODES=func FLAT_CORNERS=slow FLAT_LIBS=platform \
 	  FLAT_SLICE_RUN=$(FLAT_SLICE_RUN) FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_WORK=$(OWN_WORK)/flat_gate_bad $(FLAT_TIMING) \
 	  > $(OWN_WORK)/flat_gate_bad.log 2>&1 || status=$$?; \
 	cat $(OWN_WORK)/flat_gate_bad.log; \
-	if [ $$status -ne 0 ] && grep -q "^flat: func slow platform: the core reset reaches .* while the slice reset gate is high" $(OWN_WORK)/flat_gate_bad.log; then \
+	if [ $$status -ne 0 ] && grep -q "^flat: func slow platform: the core reset reaches through a slice clear pin to .* while the slice reset gate is high" $(OWN_WORK)/flat_gate_bad.log; then \
 	  echo "PASS: flat timing found the core reset at the slices' clear pins with the reset gates free"; \
 	else \
 	  echo "FAIL: flat timing did not find the core reset at the slices' clear pins with the reset gates free"; exit 1; \

@@ -186,7 +186,7 @@ foreach slice $slices {
 # that edge, and clears its registers only once rst_sampled_n is low too. The flow table is judged in
 # the two states that this leaves:
 #   - rst_sampled_n must take the falling rst_n at the first clk edge after it (setup and hold);
-#   - with rst_sampled_n held at 1, as up to that edge, no path from the core reset may reach a clear
+#   - with rst_sampled_n held at 1, as up to that edge, no path from the core reset may pass a clear
 #     pin inside a slice, and what the core reset does reach at the flow table's pins through the
 #     top's registers must meet that edge;
 #   - with rst_sampled_n held at 0, as from that edge until release, the flow table's enable, write
@@ -289,19 +289,20 @@ if {$mode ne "shift"} {
   }
 
   # Up to the gate edge: the slices are not cleared, and what reaches the flow table meets the edge.
-  # With the gates free, the core reset must reach the clear pins, or the arcs are not on.
-  if {![llength [find_timing_paths -from $core_stage -to $clear_pins -path_delay max -group_path_count 1]]} {
-    flat_fail "no path from the core reset to a slice clear pin with the slice reset gates free"
+  # With the gates free, the core reset must reach through the clear pins, or the arcs are not on.
+  # A clear pin ends no check on the asserting edge, so the paths are taken through it.
+  if {![llength [find_timing_paths -from $core_stage -through $clear_pins -path_delay max -group_path_count 1]]} {
+    flat_fail "no path from the core reset through a slice clear pin with the slice reset gates free"
   }
   if {$gate_case eq "on"} {
     set_case_analysis 1 $gate_outputs
   }
-  set leaks [find_timing_paths -from $core_stage -to $clear_pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set leaks [find_timing_paths -from $core_stage -through $clear_pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
   if {[llength $leaks]} {
-    report_checks -from $core_stage -to $clear_pins -path_delay max -digits 3 >> $report
-    flat_fail "the core reset reaches [get_full_name [get_property [lindex $leaks 0] endpoint]] while the slice reset gate is high"
+    report_checks -from $core_stage -through $clear_pins -path_delay max -digits 3 >> $report
+    flat_fail "the core reset reaches through a slice clear pin to [get_full_name [get_property [lindex $leaks 0] endpoint]] while the slice reset gate is high"
   }
-  puts "flat: no path from the core reset to a slice clear pin while the slice reset gates are high"
+  puts "flat: no path from the core reset through a slice clear pin while the slice reset gates are high"
   foreach side {max min} {
     set path_ends [find_timing_paths -from $core_stage -to $flow_pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
     if {![llength $path_ends]} {
