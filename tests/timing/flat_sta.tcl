@@ -297,9 +297,9 @@ if {$mode ne "shift"} {
   if {$gate_case eq "on"} {
     set_case_analysis 1 $gate_outputs
   }
-  set leaks [find_timing_paths -from $core_stage -through $clear_pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  # (report_checks with these pins as -through crashed the analyser, so only the end is named)
+  set leaks [find_timing_paths -from $core_stage -through $clear_pins -path_delay max -group_path_count 1]
   if {[llength $leaks]} {
-    report_checks -from $core_stage -through $clear_pins -path_delay max -digits 3 >> $report
     flat_fail "the core reset reaches through a slice clear pin to [get_full_name [get_property [lindex $leaks 0] endpoint]] while the slice reset gate is high"
   }
   puts "flat: no path from the core reset through a slice clear pin while the slice reset gates are high"
