@@ -69,9 +69,10 @@ Changes in release 1.2
 
 Release 1.2 is in preparation and is built anew from its RTL, since two of
 its mends add registers and change the reset logic. The rest of this page
-gives release 1.1. The layout of the present sources is *Release run 4*,
+gives release 1.1. The layout of the present sources is *Release run 5*,
 which signed off both levels (slice SIGNOFF PASS with 28 checks, and 29
-with ``--release``; block SIGNOFF PASS with 29 checks, and 30 with ``--release``); the figures here are of that run.
+with ``--release``; block SIGNOFF PASS with 29 checks, and 30 with ``--release``); the
+figures here are of that run.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +83,9 @@ with ``--release``; block SIGNOFF PASS with 29 checks, and 30 with ``--release``
      - As in 1.1: every block pin stays at its release 1.0 position.
    * - Both levels are new layouts
      - Take every view of both levels anew: GDS, abstracts, Liberty,
-       netlists and SPEF. Block setup at the slow corner is +0.349 ns
-       and hold at the fast corner +0.087 ns; slice setup +0.165 ns
-       and hold +0.041 ns.
+       netlists and SPEF. Block setup at the slow corner is +0.304 ns
+       and hold at the fast corner +0.092 ns; slice setup +0.266 ns
+       and hold +0.036 ns.
    * - The slice's 129 west pins follow the order of the block's
        descriptor pins
      - Only a flow that places the slice itself sees it: the slice abstract

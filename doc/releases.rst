@@ -95,10 +95,11 @@ and later checks of the RTL found:
 
 F1 and F2 were first planned as a metal-only ECO on the databases of 1.1
 (*ECO run 1*, at commit ``6dc6887``). The mends of F5 and F6 add registers
-and change the reset logic, so both levels are laid out anew from the RTL. *Release run 4*
-laid out and signed off the present sources: slice SIGNOFF PASS (28 checks
-with ``--record``, 29 with ``--release``), block SIGNOFF PASS with 29 checks, and 30 with ``--release``. The release
-itself, from a clean checkout of the release commit, is still to be run.
+and change the reset logic, so both levels are laid out anew from the RTL.
+*Release run 5* laid out and signed off the present sources: slice SIGNOFF
+PASS (28 checks with ``--record``, 29 with ``--release``), block SIGNOFF
+PASS (29 checks with ``--record``, 30 with ``--release``). The release itself, from a
+clean checkout of the release commit, is still to be run.
 
 Release 1.1
 -----------

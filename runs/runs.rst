@@ -44,6 +44,8 @@ release 3, slice   routed, ECO  +0.269 (b)  0         +0.036 (b)  0           0 
 release 3, block   ECO 3        +0.309 (t)  0         +0.076 (t)  0           0 (t)  314,474
 release 4, slice   routed, ECO  +0.165 (u)  0         +0.041 (u)  0           0 (u)  346,002
 release 4, block   ECO 3        +0.349 (u)  0         +0.087 (u)  0           0 (u)  314,548
+release 5, slice   routed, ECO  +0.266 (v)  0         +0.036 (v)  0           0 (v)  346,427
+release 5, block   ECO 3        +0.304 (v)  0         +0.092 (v)  0           0 (v)  313,868
 =================  ===========  ==========  ========  ==========  ==========  =====  ==========
 
 (a) Hold before the clock tree, at an SRAM data input with 0.95 ns library
@@ -116,5 +118,8 @@ deck.
 signoff`` of ``a504d16`` from a clean checkout), SIGNOFF PASS with
 ``record``; hold at the fast corner; DRC by the kit's deck.
 
-(u) From the sign-off of each level with ``--record`` in *Release run 4*,
+(u) From the sign-off of each level with ``--record`` in *Release run 4*;
+hold is at the fast corner.
+
+(v) From the sign-off of each level with ``--record`` in *Release run 5*,
 the layout of the present RTL; hold is at the fast corner.

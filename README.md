@@ -22,12 +22,12 @@ routed slice alone is in `runs/aqm_slice_final.png`.
 Release 1.1 (commit `a504d16`) is the release of record, and the figures
 further down are its own. Release 1.2 is in preparation, and the sources now
 carry its RTL: the mends of errata F1 and F2, which 1.2 had first planned as
-a metal-only ECO on the databases of 1.1, the mends of faults F4 and F5
-below, and a first step for F6, which stays open. These changes add
-registers and change the reset logic, which no metal-only ECO can carry, so
-both levels are laid out anew from the sources. *Release run 4* laid them
-out and signed them off at commit `2382700`, whose databases come from
-`a0faabc` (figures below). The metal-only ECO (`eco/`, `scripts/eco/`,
+a metal-only ECO on the databases of 1.1, the mends of faults F4, F5
+and F6 below. These changes add registers and change the reset logic,
+which no metal-only ECO can carry, so both levels are laid out anew from the
+sources. *Release run 5* laid them out and signed them off; its slice
+databases come from commit `23ad5ae` and its block databases from
+`3cc5126` (figures below). The metal-only ECO (`eco/`, `scripts/eco/`,
 `flow/eco.mk`, `flow/eco_checks.mk` and `signoff/aqm_*_eco.toml`) runs at
 commit `6dc6887`; neither `make` nor CI runs it now.
 
@@ -39,30 +39,28 @@ commit `6dc6887`; neither `make` nor CI runs it now.
 | F2 (DR-66) | A `SEED` write that meets a generator step hands the raw seed to that descriptor | one wrong verdict per `SEED` write in traffic; a seed of 0 gives r = 0 | the load waits one cycle when it meets a step |
 | F4 | A `TIME` write leaves every stored bucket expiry up to 2^23 ticks ahead of `time_now` | queue protection redirects idle microflows until the count catches up (all 160 verdicts of the review's case, about 7 s at 1 us ticks) | `TIME` is read only, so `time_now` only moves forward (`aqm_top_tb +test=time_write`) |
 | F5 | `presetn` or `rst_n` alone clears registers of the other reset domain between clock edges | a write performed in part (`ISO_EN` cleared, another register written), or APB outputs that change between `pclk` edges | every reset asserts and releases on its domain's clock edges, `presetn` leaves the handshake toggles in step, and the held request and response have no reset |
-| F6 | A core reset reaches the flow-table macro's pins between clock edges | a flow entry that software never wrote, kept through the reset | open: the core reset, and with it each slice reset, now asserts on a `clk` edge, but the cleared registers reach the flow-table pins in paths of up to two cycles (flat timing of *Release run 4*, -8.17 ns at the slow corner), so software must rewrite the flow tables after a core reset |
+| F6 | A core reset reaches the flow-table macro's pins between clock edges | a flow entry that software never wrote, kept through the reset | each slice takes its reset on a `clk` edge into `rst_sampled_n`, holds the flow table's enable low from that edge, and clears its registers only once `rst_sampled_n` is low (checked by `make flat-timing` with the clear arcs on, *Release run 5*) |
 
 The interface also gives, as of 1.2, the edge at which each slice register
 field is sampled for a descriptor in flight (DR-67, no design change). The
 two-port memory wrapper again asserts that its users leave the write port
 free in the cycle of a held write.
 
-| figure, *Release run 4* | slice | block |
+| figure, *Release run 5* | slice | block |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 28 checks with `--record`, 29 with `--release` | SIGNOFF PASS, 29 checks with `--record`, 30 with `--release` |
-| setup WNS, slow / fast | +0.165 / +3.834 ns | +0.349 / +2.866 ns |
-| hold WNS, slow / fast | +0.174 / +0.041 ns | +0.277 / +0.087 ns |
-| power | 25.28 mW | 134.21 mW |
-| IR drop | VDD 0.053%, VSS 0.049% | VSS 0.394%, VDD 0.349%, VDD_SW 0.117% |
-| cells (logic without buffers and ties) | 17,843 | 9,483 |
+| setup WNS, slow / fast | +0.266 / +3.715 ns | +0.304 / +2.893 ns |
+| hold WNS, slow / fast | +0.174 / +0.036 ns | +0.266 / +0.092 ns |
+| power | 25.22 mW | 133.89 mW |
+| IR drop | VDD 0.062%, VSS 0.052% | VSS 0.376%, VDD 0.331%, VDD_SW 0.117% |
+| cells (logic without buffers and ties) | 17,885 | 9,483 |
 | DRC, LVS, antenna | 0, pass, pass | 0, pass (VDD_SW reaches only slices 2 and 3), pass |
 
-In the same run 29 of the 33 steps of `make signoff` passed. The first block
-sign-off failed on the unread `penable`, which is now allowed with its
-reason; `fourstate-netlist` and `scan-top` failed on unknown values before
-the reset or the flush reached them, and pass on the same netlists after
-their benches were corrected; `make flat-timing` fails on F6 and on
--0.144 ns of setup inside each slice with the kit's cells (listed below).
-The record of *Release run 4* gives the steps.
+In the same run 33 of the 34 steps of `make signoff` passed, `flat-timing`
+among them in all 12 sessions, with the kit's cells too. The bad input of
+the new reset gate check, `flat-reset-gate-bad`, crashed the analyser in
+the run and passes on the same databases after the check was corrected.
+The record of *Release run 5* gives the steps.
 
 Release 1.1 is commit `a504d16`. *Release run 3* built it from a clean
 checkout with an empty build folder: `make signoff` passed all 30 steps as
@@ -79,7 +77,7 @@ that end on RTL names, and block pins held at their release 1.0 positions
 (see `doc/releases.rst`). Release 1.0 is commit `5377de2`.
 
 Every figure in the tables below comes from *Release run 3*, while
-`runs/signoff.csv` holds the figures of *Release run 4*, which the
+`runs/signoff.csv` holds the figures of *Release run 5*, which the
 `record` check now compares with. Timing and power rest
 on the platform's cell Liberty, revision 0.1.3, which sign-off reads; flat
 timing also runs with the kit's revision 0.1.4.
@@ -140,7 +138,7 @@ timing also runs with the kit's revision 0.1.4.
   another release run.
 - The top's register skew is 0.429 ns at the slow corner, above the 0.3 ns
   aim (0.311 ns in *Release run 2*, whose pins had moved; 0.454 ns in
-  *Closing run 2*). The east strip's leaves arrive earliest and the tree
+  *Closing run 2*; 0.411 ns in *Release run 5*). The east strip's leaves arrive earliest and the tree
   builder's subtrees below the spine and column taps spread by 0.16 to
   0.29 ns each after routing, while the balance runs on placement
   parasitics.
@@ -177,29 +175,36 @@ timing also runs with the kit's revision 0.1.4.
   leaves the clear and preset arcs of the registers off, so it times the
   release of each reset but not the paths that an edge-asserted reset takes
   through the cleared registers. `make flat-timing` times them with the
-  arcs on, and `flat-reset-arcs-bad` shows that with the arcs off no such
-  path is found. In *Release run 4* the APB paths meet a period (+7.145 ns
-  setup to `pslverr`, +1.277 ns hold, slow corner), so F5 is mended, while
-  the paths to the memories miss by up to 9.72 ns (8.17 ns on the flow
-  table), so `make flat-timing` fails and F6 stays open. A mend that holds
-  the slice's memory enables low from the edge at which the reset reaches
-  the slice, one cycle before the slice's own registers are cleared, needs
-  a change of the slice RTL and another layout of both levels.
-- The block's mutant sample of *Release run 4* left two survivors, within
+  arcs on; `flat-reset-arcs-bad` shows that with the arcs off no such path
+  is found, and `flat-reset-gate-bad` that with the slice reset gates left
+  free the core reset passes the slices' clear pins. In *Release run 5*, at
+  the slow corner with the platform's cells, the APB paths meet a period
+  (+7.688 ns setup to `prdata`, +1.442 ns hold), each slice's
+  `rst_sampled_n` takes the falling reset at the first edge (+1.207 ns
+  setup, +0.926 ns hold), and no path reaches the flow-table pins before
+  that edge or its enables after it. The paths into the swept memories
+  still miss the period (-9.03 ns); they are reported and not judged, since
+  the sweep rewrites every entry after each reset.
+- The block's mutant sample of *Release run 5* left three survivors, within
   the limits (28 of 30, and 19 of 20 control mutants): bit 22 of a group 3
-  counter stuck at 0, which no bench run counts far enough to see, and an
-  inverted `desc_rd_en` in the scrubber issue of slice 0, which the slice's
-  own sample catches. Neither has a better block test yet.
+  counter stuck at 0, which no bench run counts far enough to see; an
+  inverted `desc_rd_en` in the scrubber issue of slice 0; and a slice 0
+  `verdict_valid` without its reset, which the block's pins cannot show,
+  since the top holds its own verdict registers in reset for longer than
+  the slice's `verdict_valid` takes to follow its cleared pipeline. The
+  slice's own sample catches the inverted `desc_rd_en`, and the slice bench
+  fails on the unreset `verdict_valid` (run by hand). None has a better
+  block test.
 - `make scan-top` counts, and does not fail, an unknown `scan_out` before
   the flush pattern reaches the end of its chain, since chains 8 to 10 hold
-  registers without a reset (20, 13 and 47 such bits in *Release run 4*).
+  registers without a reset (18, 15 and 47 such bits in *Release run 5*).
   Every bit from then on is compared.
 - The slice's west pins follow the order of the block's descriptor pins
   since *Release run 4*, so the slice abstract differs from 1.1's in those
   129 pins; the block pins are those of 1.0.
 
 `signoff/pending` is empty. The records of *Release run 1*, *Release run 2*,
-*Release run 3*, *ECO run 1* and *Release run 4* give the steps, their times
+*Release run 3*, *ECO run 1*, *Release run 4* and *Release run 5* give the steps, their times
 and the causes.
 
 ## Tools
@@ -235,7 +240,7 @@ block netlist that keeps the slice as a black box. It ends with a line
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-eco`, `top-eco2`, `top-eco3` | the block flow on the slice's views; `top-eco2` mends what sign-off still finds after the timing ECO (clock slew at a register, capacitance), `top-eco3` repairs hold on its extraction, and its database is the signed-off block |
 | `make slice-check`, `slice-check-bad`, `top-check` | floorplan and scan targets on the placed levels, and the check's failing case |
 | `make fourstate`, `fourstate-bad`, `fourstate-netlist`, `scan-slice`, `scan-slice-bad`, `scan-slice-stray-bad`, `scan-top`, `spare-map`, `spare-map-bad`, `upf-check`, `upf-check-place`, `upf-check-final`, `upf-check-final-bad` | the project's own function, scan, spare-map and power-intent checks |
-| `make flat-timing`, `clock-tree`, `clock-tree-bad`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy with the reset margin into each slice and the reset assertion paths to the memories and the APB half, clock latency and skew with the length of every leaf net (300 um at the top), the IR sum of both levels |
+| `make flat-timing`, `flat-timing-run-bad`, `flat-reset-arcs-bad`, `flat-reset-gate-bad`, `clock-tree`, `clock-tree-bad`, `ir-sum`, `ir-sum-bad` | flat timing across the hierarchy with the reset margin into each slice, the reset assertion paths with the clear arcs on (each slice's reset gate, the flow table in the gate's two states, the APB half; the swept memories reported), clock latency and skew with the length of every leaf net (300 um at the top), the IR sum of both levels |
 | `make layout-tm2`, `layout-tm2-bad`, `layout-vddsw`, `layout-vddsw-bad` | TopMetal2 spacing (TM2.bR) and VDD_SW reach on the block GDS |
 | `make top-early`, `slice-early` | early sign-off of the constraints |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on both, every own check with its bad input, and the delivery proof |
