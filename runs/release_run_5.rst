@@ -38,8 +38,9 @@ block flow of ``b8ef556``                   10:56-11:08   stopped after the post
 block flow of ``3cc5126``                   11:08-12:54   tree and global route again, 0 overflow;
                                                           detailed route 76 min; ECO rounds 1 to 3
 block sign-off, ``--record``                12:54-13:14   SIGNOFF PASS, 29 checks
-own checks and their bad inputs             13:19-14:00   33 passed, 1 failed: ``flat-reset-gate-bad``
-                                                          (below, fault 6); it passes after ``b23cc0e``
+own checks and their bad inputs             13:19-13:51   30 steps, 29 passed; ``flat-reset-gate-bad``
+                                                          failed (fault 6), and passes after
+                                                          ``b23cc0e``
 ``signoff run --release``, block            13:00-13:22   SIGNOFF FAIL on ``record`` alone (fault 5)
 ``signoff run --release``, block, again     13:24-13:37   SIGNOFF PASS, 30 checks
 ==========================================  ============  =============================================

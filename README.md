@@ -56,8 +56,9 @@ free in the cycle of a held write.
 | cells (logic without buffers and ties) | 17,885 | 9,483 |
 | DRC, LVS, antenna | 0, pass, pass | 0, pass (VDD_SW reaches only slices 2 and 3), pass |
 
-In the same run 33 of the 34 steps of `make signoff` passed, `flat-timing`
-among them in all 12 sessions, with the kit's cells too. The bad input of
+In the same run every step of `make signoff` passed on its last attempt
+but one, `flat-timing` among them in all 12 sessions, with the kit's cells
+too. The bad input of
 the new reset gate check, `flat-reset-gate-bad`, crashed the analyser in
 the run and passes on the same databases after the check was corrected.
 The record of *Release run 5* gives the steps.
